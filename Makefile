@@ -32,15 +32,17 @@ KIT_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS TT FF,\
 FLOW := flow/settings.tcl flow/common.tcl
 TILE_SDC := constraints/sae_tile/func.sdc
 ENGINE_SDC := constraints/sae_engine/func.sdc
-TILE_VIEWS := $(TILE)/views/sae_tile.lef $(foreach corner,SS TT FF,$(TILE)/views/sae_tile_$(corner).lib)
+TILE_LEF := $(TILE)/views/sae_tile.lef
+TILE_LIBS := $(foreach corner,SS TT FF,$(TILE)/views/sae_tile_$(corner).lib)
+TILE_VIEWS := $(TILE_LEF) $(TILE_LIBS)
 
 .PHONY: all tile engine kit tile-early engine-early
 .PHONY: tile-synth tile-floorplan tile-pdn tile-gpl tile-stitch tile-place tile-views tile-ir tile-check
 .PHONY: engine-synth engine-floorplan engine-pdn engine-gpl engine-stitch engine-place engine-ir engine-check
 
 all: tile engine
-tile: tile-views tile-ir tile-check
-engine: engine-place engine-ir engine-check
+tile: tile-final tile-views tile-ir tile-check
+engine: engine-final engine-ir engine-check
 kit: $(KIT_LIBS)
 
 build/kit/%.lib: $(KIT_LIB_DIR)/%.lib.gz
@@ -78,11 +80,13 @@ $(TILE)/4_2_stitch.odb: $(TILE)/4_1_gpl.odb flow/scan_stitch.tcl $(FLOW)
 $(TILE)/4_place.odb: $(TILE)/4_2_stitch.odb flow/place.tcl $(FLOW) $(TILE_SDC)
 	LEVEL=sae_tile STEP=repair $(OPENROAD) flow/place.tcl 2>&1 | tee $(@D)/logs/4_place.log
 
-$(TILE)/views/sae_tile_%.lib: $(TILE)/4_place.odb flow/views.tcl $(FLOW) $(TILE_SDC)
+# Views of the routed tile, one corner a session. The abstract is written
+# with the slow view and replaced only when it differs.
+$(TILE)/views/sae_tile_%.lib: $(TILE)/6_final.gds flow/views.tcl $(FLOW) $(TILE_SDC)
 	@mkdir -p $(@D)
 	LEVEL=sae_tile CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(TILE)/logs/views_$*.log
 
-$(TILE)/views/sae_tile.lef: $(TILE)/views/sae_tile_SS.lib
+$(TILE_LEF): $(TILE)/views/sae_tile_SS.lib
 
 $(TILE)/reports/ir_estimate.rpt: $(TILE)/4_place.odb flow/ir_estimate.tcl $(FLOW)
 	LEVEL=sae_tile $(OPENROAD) flow/ir_estimate.tcl 2>&1 | tee $(TILE)/logs/ir_estimate.log
@@ -108,7 +112,7 @@ $(TILE)/6_route.odb: $(TILE)/5_cts.odb flow/route.tcl $(BACKEND) $(TILE_SDC)
 $(TILE)/6_final.gds: $(TILE)/6_route.odb flow/finish.tcl flow/layout_image.py $(BACKEND) $(TILE_SDC)
 	LEVEL=sae_tile $(OPENROAD) flow/finish.tcl 2>&1 | tee $(TILE)/logs/6_final.log
 
-$(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/6_final.v: $(TILE)/6_final.gds
+$(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef: $(TILE)/6_final.gds
 
 # engine
 
@@ -125,7 +129,9 @@ $(ENGINE)/1_synth.v: flow/synth.tcl flow/settings.tcl design.json $(ENGINE_RTL) 
 	@mkdir -p $(@D)/logs
 	TOP=sae_engine OUT=$@ BLACKBOX=sae_tile RTL="$(ENGINE_RTL)" $(YOSYS) -l $(@D)/logs/1_synth.log -c flow/synth.tcl
 
-$(ENGINE)/2_floorplan.odb: $(ENGINE)/1_synth.v $(TILE_VIEWS) flow/floorplan_engine.tcl flow/scan_swap.tcl $(FLOW) $(ENGINE_SDC)
+# The engine's placement takes the tile's abstract; its timing views are
+# read as they stand and judged again from the clock tree on.
+$(ENGINE)/2_floorplan.odb: $(ENGINE)/1_synth.v $(TILE_LEF) flow/floorplan_engine.tcl flow/scan_swap.tcl $(FLOW) $(ENGINE_SDC) | $(TILE_LIBS)
 	LEVEL=sae_engine $(OPENROAD) flow/floorplan_engine.tcl 2>&1 | tee $(@D)/logs/2_floorplan.log
 
 $(ENGINE)/3_pdn.odb: $(ENGINE)/2_floorplan.odb flow/pdn_engine.tcl $(FLOW)
@@ -145,6 +151,24 @@ $(ENGINE)/reports/ir_estimate.rpt: $(ENGINE)/4_place.odb $(TILE)/reports/ir_esti
 
 $(ENGINE)/reports/check_floorplan.rpt: $(ENGINE)/4_place.odb scripts/check_floorplan.tcl $(FLOW)
 	LEVEL=sae_engine $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $@
+
+# engine back end, on the routed tile's views
+
+.PHONY: engine-cts engine-route engine-final
+engine-cts: $(ENGINE)/5_cts.odb
+engine-route: $(ENGINE)/6_route.odb
+engine-final: $(ENGINE)/6_final.gds
+
+$(ENGINE)/5_cts.odb: $(ENGINE)/4_place.odb $(TILE_LIBS) flow/cts.tcl $(BACKEND) $(ENGINE_SDC)
+	LEVEL=sae_engine $(OPENROAD) flow/cts.tcl 2>&1 | tee $(ENGINE)/logs/5_cts.log
+
+$(ENGINE)/6_route.odb: $(ENGINE)/5_cts.odb flow/route.tcl $(BACKEND) $(ENGINE_SDC)
+	LEVEL=sae_engine $(OPENROAD) flow/route.tcl 2>&1 | tee $(ENGINE)/logs/6_route.log
+
+$(ENGINE)/6_final.gds: $(ENGINE)/6_route.odb $(TILE)/6_final.gds flow/finish.tcl flow/layout_image.py $(BACKEND) $(ENGINE_SDC)
+	LEVEL=sae_engine $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ENGINE)/logs/6_final.log
+
+$(ENGINE)/6_final.odb $(ENGINE)/6_final.def $(ENGINE)/6_final.v $(ENGINE)/6_final.spef: $(ENGINE)/6_final.gds
 
 # sign-off's early checks of the constraints
 
@@ -166,3 +190,78 @@ tools:
 	@echo "tools: $(TOOLS), ASAP7 platform in $(FLOW_HOME)/platforms/asap7"
 
 include model/model.mk
+
+# engine grid's feed points against the sign-off configuration
+.PHONY: engine-sources
+engine-sources: $(ENGINE)/3_pdn.odb scripts/power_sources.tcl $(FLOW)
+	LEVEL=sae_engine $(OPENROAD) scripts/power_sources.tcl
+	sed -n '/^\[power\]/,$$p' signoff/sae_engine.toml | tail -n +2 | diff - $(ENGINE)/reports/power_sources.toml
+	@echo "engine-sources: signoff/sae_engine.toml holds the grid's feed points"
+
+# Sign-off: the command on both levels, then the project's own checks. Run
+# it as 'make -k signoff' to see every miss in one pass.
+SIGNOFF_JOBS ?= 8
+HANDOFF_NETLISTS := --netlist $(ENGINE)/6_final.v --tile-netlist $(TILE)/6_final.v
+
+.PHONY: signoff signoff-tile signoff-engine own-checks
+.PHONY: flat-timing chain-lengths shift-sim mbist-sim xcheck slvt-share floorplan-final
+signoff: signoff-tile signoff-engine own-checks
+
+signoff-tile: $(TILE)/6_final.gds
+	signoff run signoff/sae_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/sae_tile
+
+signoff-engine: $(ENGINE)/6_final.gds $(TILE_VIEWS)
+	signoff run signoff/sae_engine.toml -j $(SIGNOFF_JOBS) --out build/signoff/sae_engine
+
+own-checks: flat-timing chain-lengths shift-sim mbist-sim xcheck slvt-share floorplan-final engine-sources
+
+flat-timing: $(ENGINE)/6_final.gds kit
+	scripts/flat_timing
+
+chain-lengths: $(ENGINE)/6_final.gds
+	python3 scripts/chain_lengths.py sae_tile
+	python3 scripts/chain_lengths.py sae_engine
+
+shift-sim: $(ENGINE)/6_final.gds
+	scripts/shift_sim sae_tile --netlist $(TILE)/6_final.v --work build/scan/final_shift_sae_tile
+	scripts/shift_sim sae_engine $(HANDOFF_NETLISTS) --work build/scan/final_shift_sae_engine
+
+mbist-sim: $(ENGINE)/6_final.gds
+	scripts/mbist_sim $(HANDOFF_NETLISTS)
+
+xcheck: $(ENGINE)/6_final.gds
+	scripts/xcheck $(HANDOFF_NETLISTS) --work build/scan/xcheck_final
+
+slvt-share: $(ENGINE)/6_final.gds
+	python3 scripts/slvt_share.py $(TILE)/6_final.v
+	python3 scripts/slvt_share.py $(ENGINE)/6_final.v
+
+floorplan-final: $(TILE)/reports/check_floorplan.rpt $(ENGINE)/reports/check_floorplan.rpt
+
+# engine views for the chip, one corner a session
+ENGINE_VIEWS := $(ENGINE)/views/sae_engine.lef $(foreach corner,SS TT FF,$(ENGINE)/views/sae_engine_$(corner).lib)
+
+$(ENGINE)/views/sae_engine_%.lib: $(ENGINE)/6_final.gds $(TILE_LIBS) flow/views.tcl $(FLOW) $(ENGINE_SDC)
+	@mkdir -p $(@D)
+	LEVEL=sae_engine CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(ENGINE)/logs/views_$*.log
+
+$(ENGINE)/views/sae_engine.lef: $(ENGINE)/views/sae_engine_SS.lib
+
+# Hand-off to chip integration: layout, abstracts, timing views, netlists,
+# parasitics, constraints by mode, scan chains and the register map
+HANDOFF := build/handoff
+MODES := func shift capture mbist
+
+.PHONY: handoff
+handoff: $(TILE_VIEWS) $(ENGINE_VIEWS)
+	rm -rf $(HANDOFF)
+	for level in sae_tile sae_engine; do \
+	  mkdir -p $(HANDOFF)/$$level/sdc; \
+	  cp build/$$level/6_final.gds build/$$level/6_final.v build/$$level/6_final.spef $(HANDOFF)/$$level/; \
+	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
+	  cp build/$$level/scan_chains.txt $(HANDOFF)/$$level/; \
+	  for mode in $(MODES); do cp constraints/$$level/$$mode.sdc $(HANDOFF)/$$level/sdc/; done; \
+	done
+	cp doc/interface.rst doc/scan.rst $(HANDOFF)/
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
+	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST.sha256) files in $(HANDOFF)"

@@ -55,7 +55,13 @@
   "seconds": 40,
   "instance": "dut.u_tile_0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=random +seed=1",
+   "+test=skew +seed=2",
+   "+test=special +seed=3",
+   "+test=drain +seed=4",
+   "+test=reset_alone +seed=5",
+   "+test=reset_all +seed=6"
   ],
   "timescale": "1ns/1ps"
  },

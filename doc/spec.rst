@@ -152,6 +152,10 @@ is the exact sum, ``S`` the sum of magnitudes, ``u = 2^-24``. An entry whose
 records include an infinity or a NaN has one result (infinity or
 0x7FC00000) unless a partial sum may overflow, and entries where a partial
 sum may overflow, or infinities of both signs meet, are not checked.
+An entry of three or four records whose sum is zero in every order is
+checked bit for bit, since the bound cannot tell -0 from +0. Records of one
+lane reach their entry in the order the lane took them, which the special
+run uses to reach -0 through a flushed negative partial sum.
 
 Lanes
 -----

@@ -23,6 +23,13 @@ proc read_corners {} {
   }
 }
 
+# Free the kit's delay cells for hold repair. The shift paths run flop to
+# flop with no logic, so nearly every chain link needs delay, and one delay
+# cell takes the place of several small buffers.
+proc free_hold_cells {} {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+}
+
 # Read the functional SDC for the built tree, then free scan_en so that the
 # shift paths get hold repair beside the functional ones; sign-off's modes
 # hold it by case analysis.
@@ -83,6 +90,35 @@ proc clock_pin_slew {} {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
   return $worst
+}
+
+# The output net of the register tree's leaf buffer nearest to an instance.
+# Leaf buffers of clk's register tree carry the name clkbuf_leaf_*_clk_regs.
+proc nearest_leaf_net {inst} {
+  set x [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
+  set y [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}]
+  set best {}
+  set best_distance {}
+  foreach buffer [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_leaf_*_clk_regs [$buffer getName]]} {
+      continue
+    }
+    lassign [$buffer getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf buffer of the register tree found"
+  }
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  error "leaf buffer [$best getName] has no output net"
 }
 
 # Report lines of the clock tree at both corners

@@ -8,6 +8,7 @@ read_corners
 read_checked_sdc constraints/$level/func.sdc
 set_wires
 apply_dont_use
+free_hold_cells
 set start [clock seconds]
 set block [ord::get_db_block]
 set before [llength [$block getInsts]]
@@ -26,12 +27,32 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
+# Take the SRAMs' clock pins off the net before the tree is built. The
+# builder would put them on its macro tree with the tiles and clock them
+# well ahead of the flops; they join the register tree afterwards.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    set iterm [$inst findITerm clk]
+    lappend sram_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+
 # Build the tree from one strong buffer in small clusters: clock-pin slew
-# stays under the kit's 60 ps, and the gated branches are balanced against
-# the free ones by their insertion delay.
+# stays under the kit's 60 ps, and the gated branches and the tiles are
+# balanced against the free flops by their insertion delay.
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 30 \
   -dont_use_dummy_load -repair_clock_nets
+
+# hang each SRAM on the nearest leaf buffer of the register tree
+foreach iterm $sram_clock_pins {
+  set net [nearest_leaf_net [$iterm getInst]]
+  $iterm connect $net
+  puts "cts: [[$iterm getInst] getName]/clk on [$net getName]"
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set tree_lines [clock_lines]
@@ -47,7 +68,7 @@ puts [join [slack_lines] \n]
 
 # setup, then hold, at both corners
 repair_timing -setup -skip_last_gasp -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 estimate_parasitics -placement
 
 # legalize the repair

@@ -76,6 +76,10 @@ set gds_files [lmap flavour $flavours {format %s/gds/asap7sc7p5t_28_%s_220121a.g
 if {$level eq $engine_top} {
   lappend gds_files build/$tile_master/6_final.gds
 }
+# the kit's SRAM has an abstract and no layout
+if {$level eq $engine_top} {
+  set ::env(GDS_ALLOW_EMPTY) "^${sram_master}\$"
+}
 set stream_start [clock seconds]
 exec klayout -zz -rd design_name=$level -rd in_def=$out_dir/6_final.def \
   -rd in_files=[join $gds_files " "] -rd seal_file= -rd out_file=$out_dir/6_final.gds \

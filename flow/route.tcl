@@ -8,6 +8,7 @@ read_corners
 read_flow_constraints
 set_wires
 apply_dont_use
+free_hold_cells
 set start [clock seconds]
 set block [ord::get_db_block]
 set before [llength [$block getInsts]]
@@ -28,7 +29,7 @@ puts [join $global_lines \n]
 # repair against the routed estimate and route the changed nets again
 global_route -start_incremental
 repair_timing -setup -skip_last_gasp -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt
 estimate_parasitics -global_routing

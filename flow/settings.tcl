@@ -71,6 +71,9 @@ set tile_grid_y 0.54
 set spine_bottom(sae_tile) {}
 set spine_bottom(sae_engine) {u_seq u_regs u_mbist u_tap}
 set spine_bottom_height 55.0
+# modules mapped apart, so that flat optimization keeps their equal copies
+set separate_modules(sae_tile) {}
+set separate_modules(sae_engine) {tile_link}
 set channel 8.0
 set max_channel 10.0
 set edge_space 5.0

@@ -19,7 +19,7 @@ set slang_args [list --top $top -D SYNTHESIS --ignore-assertions]
 foreach module $::env(BLACKBOX) {
   lappend slang_args --blackboxed-module $module
 }
-if {[llength $spine_bottom($top)]} {
+if {[llength $spine_bottom($top)] || [llength $separate_modules($top)]} {
   lappend slang_args --keep-hierarchy
 }
 read_slang {*}$slang_args {*}$::env(RTL)
@@ -29,6 +29,12 @@ hierarchy -check -top $top
 # the instance names for placement regions; flatten the rest.
 foreach instance $spine_bottom($top) {
   setattr -mod -set keep_hierarchy 1 "*\$$top.$instance"
+}
+
+# Keep each tile's link registers beside its tile. Flat optimization merges
+# the eight equal copies into one flop that drives every tile.
+foreach module $separate_modules($top) {
+  setattr -mod -set keep_hierarchy 1 "$module\$*"
 }
 
 # generic synthesis without the generic mapping

@@ -5,8 +5,11 @@ set corner $::env(CORNER)
 set views $out_dir/views
 file mkdir $views
 
-read_db $out_dir/4_place.odb
+# One corner a session: with several loaded, the fast view takes the slow
+# corner's clock-to-output and hides hold misses at the engine.
+read_db $out_dir/6_final.odb
 read_timing $corner
+read_spef $out_dir/6_final.spef
 
 # Leave the ports' driving cells out of the views' constraints, since
 # write_timing_model would count the clock port's driver into every arc.
@@ -20,19 +23,26 @@ foreach line $lines {
   }
 }
 close $file
+set ::clock_tree_built 1
 read_checked_sdc $views/views_$corner.sdc
 
 # timing model of this corner
-source $kit_dir/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 
-# abstract, once
+# Write the abstract once, and replace the old one only when it differs,
+# so that the engine's placement is not redone for a new timing view.
 set written [list $views/${level}_$corner.lib]
 if {$corner eq $slow_corner} {
-  write_abstract_lef -bloat_occupied_layers $views/$level.lef
-  lappend written $views/$level.lef
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef.new
+  if {[file exists $views/$level.lef] && ![catch {exec cmp -s $views/$level.lef.new $views/$level.lef}]} {
+    file delete $views/$level.lef.new
+    puts "views: $views/$level.lef unchanged"
+  } else {
+    file rename -force $views/$level.lef.new $views/$level.lef
+    lappend written $views/$level.lef
+  }
 }
 
 # report

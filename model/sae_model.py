@@ -2,6 +2,7 @@
 # Scatter-add engine reference model
 
 import argparse
+import itertools
 import random
 import re
 import struct
@@ -32,6 +33,9 @@ OVERFLOW_EDGE = (1 << 277) - (1 << 252)
 EXACT = 0
 BOUND = 1
 UNCHECKED = 2
+
+# zero sums of up to this many records are tried in every order
+ORDER_LIMIT = 4
 
 # case file layout in 64-bit words; the expected region holds R x 16 x E sums for any E from 16 to 48
 COUNT_BASE = 0x0000
@@ -139,11 +143,17 @@ def to_double(value):
 
 # expected sum of one entry
 
+def sum_in_order(records):
+    """Entry value after the records in this order, from +0."""
+    total = 0
+    for value in records:
+        total = fp32_add(total, value)
+    return total
+
+
 def entry_check(records):
     """(kind, value bits or (exact, bound) doubles) for the records of one entry."""
-    sequential = 0
-    for value in records:
-        sequential = fp32_add(sequential, value)
+    sequential = sum_in_order(records)
 
     # one or two records have a single possible result
     if len(records) <= 2:
@@ -170,6 +180,13 @@ def entry_check(records):
         exact = round_scaled(sum(finite))
         assert exact == sequential, (records, exact, sequential)
         return EXACT, exact
+
+    # The bound compares values, so it cannot tell -0 from +0. Check a zero sum bit for bit when every
+    # order of the records gives that same zero.
+    if len(records) <= ORDER_LIMIT and sequential & 0x7FFFFFFF == 0:
+        results = {sum_in_order(order) for order in set(itertools.permutations(records))}
+        if results == {sequential}:
+            return EXACT, sequential
 
     count = len(records)
     exact_sum = Fraction(sum(finite), 1 << SCALE_SHIFT)
@@ -371,8 +388,26 @@ SPECIAL_GROUPS = [
 ]
 
 
+# Differences whose leading one lies two or more places below a run of -1 digits (1.1000 - 1.0111), so
+# the leading-zero anticipation must mark no place of the run. Between them the runs reach every place
+# where a false mark would change the sum: the top place, a short run inside the fraction, the whole
+# fraction with either sign, exponents one apart, and a remainder below 2^-126 that flushes to zero.
+CANCEL_PAIRS = [
+    (0x3FC00000, 0xBFB00000), (0x3F800800, 0xBF800600), (0x3FC00000, 0xBFBFFFFF),
+    (0xBFC00000, 0x3FBFFFFF), (0x40000000, 0xBFFFFFFF), (0x01000000, 0x80FFFFFF),
+]
+
+# A negative sum that flushes to -0, then -0 or a negative subnormal. Every order gives -0, but only an
+# order that ends on the zero adds (-0) + (-0), so each group is sent from one lane in this order.
+NEGATIVE_ZERO_GROUPS = [
+    [0x80C00000, 0x00800000, 0x80000000],
+    [0x00800000, 0x80C00000, 0x80000001],
+    [0x80C00000, 0x00800000, 0x80000000, 0x80000000],
+]
+
+
 def special(rng):
-    case = Case("special", "NaN, infinities, subnormals, signed zeros, overflow and rounding ties")
+    case = Case("special", "NaN, infinities, subnormals, signed zeros, overflow, rounding ties and cancellation")
     entries = [[value] for value in SPECIALS] + [list(pair) for pair in SPECIAL_PAIRS] + SPECIAL_GROUPS
     keys = rng.sample(range(KEYS), len(entries))
     placed = []
@@ -382,6 +417,21 @@ def special(rng):
     rng.shuffle(placed)
     for index, (key, value) in enumerate(placed):
         case.add(index % LANES, key, value)
+
+    # Give the cancellations and the -0 groups to every owner lane on free keys. They draw nothing
+    # from rng, so that the later cases stay as they are.
+    used = set(keys)
+    for owner in range(LANES):
+        spare = (key for key in range(owner, KEYS, LANES) if key not in used)
+        for number, (first, second) in enumerate(CANCEL_PAIRS):
+            key = next(spare)
+            case.add(owner, key, first)
+            case.add((owner + 1 + number) % LANES, key, second)
+        for number, group in enumerate(NEGATIVE_ZERO_GROUPS):
+            key = next(spare)
+            lane = (owner + 7 + number) % LANES
+            for value in group:
+                case.add(lane, key, value)
     return case
 
 

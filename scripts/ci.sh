@@ -52,13 +52,16 @@ mkdir -p build/ci
 # check the tools
 step tools make -s tools
 
-# function: lock, design, bench and mutants, beside the flow
+# function: lock, design, bench, coverage and mutants, beside the flow
 echo "=== function: started in the background"
-signoff_run build/ci/function.log signoff/sae_engine.toml -j 7 --only lock,design,bench,mutants --out build/ci/function > /dev/null &
+signoff_run build/ci/function.log signoff/sae_engine.toml -j 5 --only lock,design,bench,coverage,mutants --out build/ci/function > /dev/null &
 function_job=$!
+echo "=== tile_function: started in the background"
+signoff_run build/ci/tile_function.log signoff/sae_tile.toml -j 3 --only coverage,mutants --out build/ci/tile_function > /dev/null &
+tile_function_job=$!
 
-# tile flow through placement, its views and the floorplan and scan check
-step tile_flow make THREADS=6 tile-check tile-views
+# tile flow through placement with its floorplan and scan check
+step tile_flow make THREADS=6 tile-check
 
 # constraints of both levels before routing
 step early_tile signoff_run build/ci/early_tile.log signoff/sae_tile.toml -j 6 --early build/sae_tile/4_place.odb --out build/ci/early_tile
@@ -70,6 +73,10 @@ wait "$function_job"
 function_status=$?
 cat build/ci/function.log
 record function "$function_status"
+wait "$tile_function_job"
+tile_function_status=$?
+cat build/ci/tile_function.log
+record tile_function "$tile_function_status"
 
 echo
 if [ -n "${failures}" ]; then

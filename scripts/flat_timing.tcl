@@ -1,0 +1,383 @@
+# Flat engine timing
+
+# One mode and one corner a session, run by scripts/flat_timing from the
+# project's root. The inputs come from FLAT_* variables in the environment.
+source flow/settings.tcl
+
+proc setting {name {default ""}} {
+  set key FLAT_[string toupper $name]
+  if {[info exists ::env($key)] && $::env($key) ne ""} {
+    return $::env($key)
+  }
+  if {$default eq ""} {
+    error "$key is not set"
+  }
+  return $default
+}
+
+proc need_file {file} {
+  if {![file readable $file]} {
+    error "$file is missing"
+  }
+  return $file
+}
+
+proc elapsed {} {
+  return "[expr {[clock seconds] - $::start}] s"
+}
+
+set start [clock seconds]
+set mode [setting mode]
+set corner [setting corner]
+set engine_netlist [setting engine_netlist build/$engine_top/6_final.v]
+set tile_netlist [setting tile_netlist build/$tile_master/6_final.v]
+set engine_spef [setting engine_spef build/$engine_top/6_final.spef]
+set tile_spef [setting tile_spef build/$tile_master/6_final.spef]
+set sdc [setting sdc constraints/$engine_top/$mode.sdc]
+set report [setting report]
+set results [setting results]
+set tree_clock [setting clock clk]
+set measure_tree [setting measure_tree 0]
+set kit_clock_slew 60.0
+puts "flat_timing: $mode $corner"
+
+# Liberty of the corner, without the tile's model
+# the kit's Liberty has timing groups on output pins of a few cells
+suppress_msg 1212
+foreach lib [concat [corner_libs $corner] [list $sram_lib]] {
+  read_liberty [need_file $lib]
+}
+puts "flat_timing: Liberty read, [elapsed]"
+
+# Link both netlists; a missing module stops the link
+read_verilog [need_file $tile_netlist]
+read_verilog [need_file $engine_netlist]
+link_design -no_black_boxes $engine_top
+set tiles [get_cells -quiet -filter "ref_name == $tile_master" *]
+if {![llength $tiles]} {
+  error "$engine_netlist holds no $tile_master instance"
+}
+foreach tile $tiles {
+  if {![llength [get_cells -quiet [get_full_name $tile]/*]]} {
+    error "[get_full_name $tile] is empty: $tile_netlist does not define $tile_master"
+  }
+}
+set srams [get_cells -quiet -hierarchical -filter "ref_name == $sram_master"]
+if {![llength $srams]} {
+  error "$engine_netlist holds no $sram_master instance"
+}
+puts "flat_timing: linked $engine_top with [llength $tiles] $tile_master copies and [llength $srams] $sram_master macros, [elapsed]"
+
+# Parasitics, the tile's once for every copy
+read_spef [need_file $engine_spef]
+foreach tile $tiles {
+  read_spef -path [get_full_name $tile] [need_file $tile_spef]
+}
+
+# Count the drivers left without parasitics that drive a load; an unused
+# input port has no net in the SPEF
+set annotation [file rootname $report]_annotation.rpt
+report_parasitic_annotation -report_unannotated > $annotation
+set file [open $annotation]
+set lines [split [read $file] \n]
+close $file
+set listed 0
+set counted 0
+set unannotated {}
+foreach line $lines {
+  if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count]} {
+    incr counted $count
+    continue
+  }
+  set name [string trim $line]
+  if {$name eq ""} {
+    continue
+  }
+  incr listed
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "unannotated driver $name not found in the netlist"
+  }
+  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+  while {[$edges has_next]} {
+    if {[[$edges next] role] eq "wire"} {
+      lappend unannotated $name
+      break
+    }
+  }
+  $edges finish
+}
+if {$listed != $counted} {
+  error "$annotation lists $listed drivers against $counted counted"
+}
+puts "flat_timing: parasitics read, $listed drivers unannotated, [llength $unannotated] of them loaded, [elapsed]"
+foreach name [lrange $unannotated 0 9] {
+  puts "flat_timing: no parasitics on the loaded driver $name"
+}
+
+# Read the SDC for a built tree. Every object query must match, as in the
+# flow, and a max transition on the clocks is kept as the slew limit.
+set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+foreach query $queries {
+  rename ::$query {}
+  proc ::$query {args} [string map [list QUERY $query] {
+    set found [::sta::QUERY {*}$args]
+    if {![llength $found] && "-quiet" ni $args} {
+      error "QUERY $args matches nothing"
+    }
+    return $found
+  }]
+}
+set sdc_clock_slew ""
+rename ::set_max_transition ::flat_set_max_transition
+proc ::set_max_transition {args} {
+  set value [lsearch -inline -regexp $args {^[0-9.eE+-]+$}]
+  if {"-data_path" ni $args && $value ne ""} {
+    if {$::sdc_clock_slew eq "" || $value < $::sdc_clock_slew} {
+      set ::sdc_clock_slew $value
+    }
+  }
+  uplevel 1 [list ::flat_set_max_transition {*}$args]
+}
+set ::clock_tree_built 1
+set failed [catch {read_sdc [need_file $sdc]} message]
+foreach query $queries {
+  rename ::$query {}
+  namespace eval :: [list namespace import ::sta::$query]
+}
+rename ::set_max_transition {}
+rename ::flat_set_max_transition ::set_max_transition
+if {$failed} {
+  error "$sdc: $message"
+}
+set_propagated_clock [all_clocks]
+puts "flat_timing: $sdc read, [elapsed]"
+
+# Slack, TNS and violators of setup and hold
+proc ui {seconds} {
+  return [format %.1f [sta::time_sta_ui $seconds]]
+}
+set figures [dict create mode $mode corner $corner tiles [llength $tiles] \
+  srams [llength $srams] unannotated_drivers [llength $unannotated]]
+set path_options {-format full_clock_expanded -fields {slew cap fanout} -digits 1}
+sta::parse_report_path_options report_checks path_options full 0
+set file [open $report w]
+puts $file "Flat timing of $engine_top, mode $mode, corner $corner"
+puts $file "netlists $engine_netlist, $tile_netlist"
+puts $file "parasitics $engine_spef, $tile_spef for [llength $tiles] copies"
+puts $file "constraints $sdc\n"
+close $file
+foreach {check side} {setup max hold min} {
+  set worst [sta::worst_slack_cmd $side]
+  if {abs($worst) > 1.0} {
+    error "no constrained $check path"
+  }
+  dict set figures ${check}_wns_ps [ui $worst]
+  dict set figures ${check}_tns_ps [ui [sta::total_negative_slack_cmd $side]]
+  dict set figures ${check}_violators [sta::endpoint_violation_count $side]
+  set ends [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+  set file [open $report a]
+  puts $file "$check: worst slack [dict get $figures ${check}_wns_ps] ps, TNS [dict get $figures ${check}_tns_ps] ps, [dict get $figures ${check}_violators] violating endpoints"
+  puts $file "$check: the [llength [lrange $ends 0 4]] worst paths\n"
+  close $file
+  sta::redirect_file_append_begin $report
+  sta::report_path_ends [lrange $ends 0 4]
+  sta::redirect_file_end
+}
+puts "flat_timing: slack reported, [elapsed]"
+
+# Clock edge that a sink pin responds to, from its check or launch arcs
+proc active_edge {pin} {
+  set active ""
+  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] in {setup hold "Reg Clk to Q"}} {
+      set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+      break
+    }
+  }
+  $edges finish
+  return $active
+}
+
+# Arrival of the clock at a pin for one edge, earliest or latest, from the
+# clock's own edge; empty when the clock does not reach the pin
+proc clock_arrival {pin edge side clock} {
+  set clock_name [sta::get_name $clock]
+  set found ""
+  set paths [[lindex [$pin vertices] 0] path_iterator $edge $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    set tag [$path tag]
+    if {[string first "(clock " $tag] < 0} {
+      continue
+    }
+    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (\S+)\)} $tag -> name mark kind]} {
+      $paths finish
+      error "unparsed clock tag at [get_full_name $pin]: $tag"
+    }
+    if {$name ne $clock_name} {
+      continue
+    }
+    if {$kind ne "prop"} {
+      $paths finish
+      error "$name is not propagated at [get_full_name $pin]"
+    }
+    set source_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+    set time [expr {[$path arrival] - [$clock time $source_edge]}]
+    if {$found eq "" || ($side eq "max" ? $time > $found : $time < $found)} {
+      set found $time
+    }
+  }
+  $paths finish
+  return $found
+}
+
+if {$measure_tree} {
+  # Insertion delay at every flop and SRAM clock pin, midway between the
+  # early and the late arrival. Clock gates are not sinks.
+  set clock [sta::find_clock $tree_clock]
+  if {$clock eq "NULL" || $clock eq ""} {
+    error "no clock $tree_clock in $sdc"
+  }
+  set sinks [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![get_property [get_cells -of_objects $pin] is_clock_gate]} {
+      dict set sinks [get_full_name $pin] $pin
+    }
+  }
+  foreach sram $srams {
+    set pin [get_pins [get_full_name $sram]/clk]
+    dict set sinks [get_full_name $pin] $pin
+  }
+  set tile_prefixes [lmap tile $tiles {string cat [get_full_name $tile] /}]
+  set insertions {}
+  set tile_sinks 0
+  set sram_sinks 0
+  dict for {name pin} $sinks {
+    set edge [active_edge $pin]
+    if {$edge eq ""} {
+      error "no active clock edge found at [get_full_name $pin]"
+    }
+    set early [clock_arrival $pin $edge min $clock]
+    set late [clock_arrival $pin $edge max $clock]
+    if {$early eq "" && $late eq ""} {
+      continue
+    }
+    if {$early eq "" || $late eq ""} {
+      error "$tree_clock reaches $name on one side only"
+    }
+    lappend insertions [list [sta::time_sta_ui [expr {($early + $late) / 2}]] $name]
+    foreach prefix $tile_prefixes {
+      if {[string match $prefix* $name]} {
+        incr tile_sinks
+      }
+    }
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram_master} {
+      incr sram_sinks
+    }
+  }
+  if {![llength $insertions]} {
+    error "$tree_clock reaches no flop or SRAM clock pin"
+  }
+  if {$sram_sinks != [llength $srams]} {
+    error "$tree_clock reaches $sram_sinks of [llength $srams] SRAM clock pins"
+  }
+  set insertions [lsort -real -index 0 $insertions]
+  lassign [lindex $insertions end] latest latest_pin
+  lassign [lindex $insertions 0] earliest earliest_pin
+  dict set figures clock $tree_clock
+  dict set figures sinks [llength $insertions]
+  dict set figures tile_sinks $tile_sinks
+  dict set figures sram_sinks $sram_sinks
+  dict set figures insertion_max_ps [format %.1f $latest]
+  dict set figures insertion_max_pin $latest_pin
+  dict set figures insertion_min_ps [format %.1f $earliest]
+  dict set figures insertion_min_pin $earliest_pin
+  dict set figures skew_ps [format %.1f [expr {$latest - $earliest}]]
+  puts "flat_timing: insertion of $tree_clock measured at [llength $insertions] sinks, [elapsed]"
+
+  # Walk every clock's tree from its sources through wires, buffers, gates
+  # and muxes to the sink pins, and keep the worst slew on the way
+  set level {}
+  foreach tree [all_clocks] {
+    foreach source [$tree sources] {
+      lappend level $source
+    }
+  }
+  set seen [dict create]
+  set worst_slew -1.0
+  set worst_pin ""
+  while {[llength $level]} {
+    set next {}
+    foreach pin $level {
+      set name [get_full_name $pin]
+      if {[dict exists $seen $name]} {
+        continue
+      }
+      dict set seen $name 1
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin $name
+      }
+      set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+      while {[$edges has_next]} {
+        set edge [$edges next]
+        if {[$edge role] in {wire combinational} && [sta::is_clock [$edge to_pin]]} {
+          lappend next [$edge to_pin]
+        }
+      }
+      $edges finish
+    }
+    set level $next
+  }
+  if {[info exists ::env(FLAT_CLOCK_SLEW_LIMIT)] && $::env(FLAT_CLOCK_SLEW_LIMIT) ne ""} {
+    set limit $::env(FLAT_CLOCK_SLEW_LIMIT)
+    set limit_source option
+  } elseif {$sdc_clock_slew ne ""} {
+    set limit $sdc_clock_slew
+    set limit_source SDC
+  } else {
+    set limit $kit_clock_slew
+    set limit_source kit
+  }
+  dict set figures clock_tree_pins [dict size $seen]
+  dict set figures clock_slew_ps [format %.1f $worst_slew]
+  dict set figures clock_slew_pin $worst_pin
+  dict set figures clock_slew_limit_ps [format %.1f $limit]
+  dict set figures clock_slew_limit_source $limit_source
+
+  # Add the clock figures and the extremes to the report
+  set file [open $report a]
+  puts $file "\nclock $tree_clock, insertion delay midway between early and late arrival"
+  puts $file [format "%-10s %8s  %s" "" ps pin]
+  foreach {label key} {latest insertion_max earliest insertion_min} {
+    puts $file [format "%-10s %8.1f  %s" $label [dict get $figures ${key}_ps] [dict get $figures ${key}_pin]]
+  }
+  puts $file [format "%-10s %8.1f  over %d sinks, %d in the tiles, %d SRAM" skew \
+    [dict get $figures skew_ps] [llength $insertions] $tile_sinks $sram_sinks]
+  puts $file [format "%-10s %8.1f  %s, limit %.1f ps (%s), over %d clock tree pins" slew \
+    $worst_slew $worst_pin $limit $limit_source [dict size $seen]]
+  puts $file "\nlatest 10 sinks"
+  foreach item [lrange [lreverse $insertions] 0 9] {
+    puts $file [format "%10.1f  %s" {*}$item]
+  }
+  puts $file "\nearliest 10 sinks"
+  foreach item [lrange $insertions 0 9] {
+    puts $file [format "%10.1f  %s" {*}$item]
+  }
+  close $file
+  puts "flat_timing: clock tree of [dict size $seen] pins walked, [elapsed]"
+}
+
+# Write the figures for the driver, the completion mark last
+dict set figures run_time_s [expr {[clock seconds] - $start}]
+set file [open $results w]
+dict for {key value} $figures {
+  puts $file "$key $value"
+}
+puts $file "complete 1"
+close $file
+puts "flat_timing: $mode $corner complete, [elapsed]"
