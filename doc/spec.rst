@@ -515,12 +515,23 @@ Clocking
 --------
 
 The ``clk`` pin stands at mid-height on the left die edge, between
-``u_tile_1`` and ``u_tile_2``. A trunk on M7 runs to a root at the die
-centre. Balanced branches feed the eight tile clock pins (each at the middle
-of the tile's spine edge), the two SRAM columns and the top logic. The
-budget at the slow corner is 240 ps from the pin to the tile pins and 300 ps
-inside the tile, under the 595 ps limit on insertion delay, with 100 ps of
-skew over every flop and macro. SRAM clock pins hang on the register tree.
+``u_tile_1`` and ``u_tile_2``. Each tile's clock pin, at the middle of its
+spine edge, has a branch of its own: a chain of ``BUFx12f`` buffers, one
+every 40 um or less, that runs from the clock pin along the channel beside
+it and then along the channel between the tile column and its SRAMs. The
+rest of the tree is built by the clock tree builder from the same pin, with
+the engine's flops in clusters of at most 30 within 30 um. Each SRAM's clock
+pin has a buffer of its own beside it, fed from the net that feeds the
+nearest leaf buffer, so that the SRAM is clocked with the flops around it
+and its 25 fF pin loads no leaf net.
+
+Both parts are balanced at the slow corner. Buffers beside each tile pin
+bring every tile pin to the latest one, and buffers at the clock pin delay
+the builder's tree until the mean arrival at the engine's flops equals the
+tile pins' arrival plus the tile's own insertion delay, taken from its
+timing view. The limits are 595 ps of insertion delay to every flop and
+SRAM, inside the tiles too, and 100 ps of skew, at the slow corner. Inside
+the tile the tree is built by the clock tree builder alone.
 
 Power grid
 ----------

@@ -4,6 +4,8 @@ set fast_corner FF
 set clock_buffer BUFx12f_ASAP7_75t_$first_flavour
 set clock_layers(sae_tile) M4-M6
 set clock_layers(sae_engine) M4-M7
+set cts_macro_args(sae_tile) {}
+set cts_macro_args(sae_engine) {-macro_clustering_size 1 -macro_clustering_max_diameter 10 -distance_between_buffers 50}
 
 # Read the slow and fast Liberty, with the macros' views at both corners
 proc read_corners {} {
@@ -83,6 +85,257 @@ proc clock_figures {clock corner} {
   return [list $latest [expr {$latest - $earliest}] [llength $arrivals]]
 }
 
+# Centre of an instance pin or a block pin in um
+proc pin_centre {object} {
+  set box [$object getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Points every step um or less along a path of straight segments (a flat
+# list of corners), the first at first um from its start and the last at
+# last um before its end
+proc points_along {path step first last} {
+  set segments {}
+  set length 0.0
+  for {set index 0} {$index + 3 < [llength $path]} {incr index 2} {
+    lassign [lrange $path $index [expr {$index + 3}]] x0 y0 x1 y1
+    set segment_length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    lappend segments [list $x0 $y0 $x1 $y1 $length $segment_length]
+    set length [expr {$length + $segment_length}]
+  }
+  set usable [expr {max(0.0, $length - $first - $last)}]
+  set count [expr {int(ceil($usable / $step)) + 1}]
+  set points {}
+  for {set index 0} {$index < $count} {incr index} {
+    set target [expr {$count > 1 ? $first + $index * $usable / ($count - 1) : $first}]
+    foreach segment $segments {
+      lassign $segment x0 y0 x1 y1 start segment_length
+      if {$target <= $start + $segment_length || $segment eq [lindex $segments end]} {
+        set fraction [expr {$segment_length > 0 ? min(1.0, max(0.0, ($target - $start) / $segment_length)) : 0.0}]
+        lappend points [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
+        break
+      }
+    }
+  }
+  return $points
+}
+
+# A chain of clock buffers at the given points from a net to an instance
+# pin; returns the buffers
+proc clock_chain {name from_net points iterm} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::clock_buffer]
+  set net $from_net
+  set buffers {}
+  set index 0
+  foreach point $points {
+    lassign $point x y
+    set buffer [odb::dbInst_create $block $master ${name}_$index]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_net_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    lappend buffers $buffer
+    incr index
+  }
+  $iterm connect $net
+  return $buffers
+}
+
+# Mean arrival of clk at the registers' clock pins at one corner, in ps
+proc register_mean {corner} {
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    lappend arrivals [sta::time_sta_ui [dict get $corners $corner]]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Arrival of clk at an instance pin at one corner, midway between early and late, in ps
+proc pin_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk $corner]]
+}
+
+# Insertion delay inside the tile at one corner in ps, from its timing view
+proc tile_insertion {corner side} {
+  set file [open build/$::tile_master/views/${::tile_master}_$corner.lib]
+  set text [read $file]
+  close $file
+  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $side]
+  if {![regexp $pattern $text -> value]} {
+    error "no ${side}_clock_tree_path in the tile's $corner view"
+  }
+  return $value
+}
+
+# Report lines of the tiles' clock pins at the engine: the spread of their
+# arrivals, and the latest arrival at a tile flop with the tile's own tree
+proc tile_clock_lines {} {
+  if {$::level ne $::engine_top} {
+    return {}
+  }
+  set lines {}
+  foreach corner [list $::slow_corner $::fast_corner] {
+    set arrivals {}
+    foreach pin [get_pins u_tile_*/clk] {
+      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      lappend arrivals [sta::time_sta_ui [dict get $times clk $corner]]
+    }
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    lappend lines [format "%-22s %.1f to %.1f ps at the pins, tile flops %.1f to %.1f ps" \
+      "tile_clock_$corner" $earliest $latest \
+      [expr {$earliest + [tile_insertion $corner min]}] [expr {$latest + [tile_insertion $corner max]}]]
+  }
+  return $lines
+}
+
+# Worst slew at the registers' clock pins over the loaded corners, in ps
+proc clock_pin_slew {} {
+  set worst 0.0
+  foreach pin [sta::all_registers -clock_pins] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# The register tree's leaf buffer nearest to an instance. Leaf buffers of
+# clk's register tree carry the name clkbuf_leaf_*_clk_regs.
+proc nearest_leaf {inst} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best {}
+  set best_distance {}
+  foreach buffer [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_leaf_*_clk_regs [$buffer getName]]} {
+      continue
+    }
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf buffer of the register tree found"
+  }
+  return $best
+}
+
+# Centre of an instance pin or a block pin in um
+proc pin_centre {object} {
+  set box [$object getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Points every step um along a path of straight segments, the first at
+# first um from its start and the last at last um before its end
+proc points_along {path step first last} {
+  set length 0.0
+  foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  set count [expr {max(1, int(ceil(($length - $first - $last) / $step)) + 1)}]
+  set spacing [expr {$count > 1 ? ($length - $first - $last) / ($count - 1) : 0.0}]
+  set points {}
+  for {set index 0} {$index < $count} {incr index} {
+    set target [expr {$first + $index * $spacing}]
+    set walked 0.0
+    foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+      set segment [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$walked + $segment >= $target || ($x1 == [lindex $path end-1] && $y1 == [lindex $path end])} {
+        set fraction [expr {$segment > 0 ? min(1.0, ($target - $walked) / $segment) : 0.0}]
+        lappend points [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
+        break
+      }
+      set walked [expr {$walked + $segment}]
+    }
+  }
+  return $points
+}
+
+# A chain of clock buffers at the given points from a net to an instance
+# pin; returns the buffers
+proc clock_chain {name from_net points iterm} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::clock_buffer]
+  set net $from_net
+  set buffers {}
+  set index 0
+  foreach point $points {
+    lassign $point x y
+    set buffer [odb::dbInst_create $block $master ${name}_$index]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_net_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    lappend buffers $buffer
+    incr index
+  }
+  $iterm connect $net
+  return $buffers
+}
+
+# Mean arrival of clk at the registers' clock pins at one corner, in ps
+proc register_mean {corner} {
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    lappend arrivals [sta::time_sta_ui [dict get $corners $corner]]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Arrival of clk at an instance pin at one corner, midway between early and late, in ps
+proc pin_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk $corner]]
+}
+
+# Insertion delay inside the tile at one corner in ps, from its timing view
+proc tile_insertion {corner side} {
+  set file [open build/$::tile_master/views/${::tile_master}_$corner.lib]
+  set text [read $file]
+  close $file
+  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $side]
+  if {![regexp $pattern $text -> value]} {
+    error "no ${side}_clock_tree_path in the tile's $corner view"
+  }
+  return $value
+}
+
+# Report lines of the tiles' clock pins at the engine: the spread of their
+# arrivals, and the latest arrival at a tile flop with the tile's own tree
+proc tile_clock_lines {} {
+  if {$::level ne $::engine_top} {
+    return {}
+  }
+  set lines {}
+  foreach corner [list $::slow_corner $::fast_corner] {
+    set arrivals {}
+    foreach pin [get_pins u_tile_*/clk] {
+      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      lappend arrivals [sta::time_sta_ui [dict get $times clk $corner]]
+    }
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    lappend lines [format "%-22s %.1f to %.1f ps at the pins, tile flops %.1f to %.1f ps" \
+      "tile_clock_$corner" $earliest $latest \
+      [expr {$earliest + [tile_insertion $corner min]}] [expr {$latest + [tile_insertion $corner max]}]]
+  }
+  return $lines
+}
+
 # Worst slew at the registers' clock pins over the loaded corners, in ps
 proc clock_pin_slew {} {
   set worst 0.0
@@ -129,7 +382,7 @@ proc clock_lines {} {
     lappend lines [format "%-22s %.1f ps, skew %.1f ps over %d sinks" "clock_$corner" $insertion $skew $sinks]
   }
   lappend lines [format "%-22s %.1f ps" clock_pin_slew [clock_pin_slew]]
-  return $lines
+  return [concat $lines [tile_clock_lines]]
 }
 
 # Cell area and utilization of the core, fill and decap left out

@@ -39,21 +39,111 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Take the tiles' clock pins off too: they get branches of their own below.
+set tile_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_master} {
+    set iterm [$inst findITerm clk]
+    lappend tile_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+
 # Build the tree from one strong buffer in small clusters: clock-pin slew
-# stays under the kit's 60 ps, and the gated branches and the tiles are
-# balanced against the free flops by their insertion delay.
+# stays under the kit's 60 ps, and the gated branches are balanced against
+# the free ones by their insertion delay.
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 30 \
   -dont_use_dummy_load -repair_clock_nets
 
-# hang each SRAM on the nearest leaf buffer of the register tree
+# Give each SRAM a clock buffer of its own beside its clock pin, fed from
+# the net that feeds the nearest leaf buffer of the register tree, so that
+# it is clocked with the flops and its 25 fF pin loads no leaf net.
+set sram_index 0
 foreach iterm $sram_clock_pins {
-  set net [nearest_leaf_net [$iterm getInst]]
-  $iterm connect $net
-  puts "cts: [[$iterm getInst] getName]/clk on [$net getName]"
+  set inst [$iterm getInst]
+  set leaf [nearest_leaf $inst]
+  set feed [[$leaf findITerm A] getNet]
+  $iterm connect $feed
+  set pin_box [$iterm getBBox]
+  insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [$inst getName]/clk] \
+    -buffer_name sram_clock_buffer_$sram_index -net_name sram_clock_$sram_index \
+    -location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+      [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
+  puts "cts: [$inst getName]/clk beside [$leaf getName], on [$feed getName]"
+  incr sram_index
 }
 
 set_propagated_clock [all_clocks]
+if {[llength $tile_clock_pins]} {
+  # Run a branch from the clock pin to each tile's clock pin: along the
+  # channel beside the pin, then down the channel between the tile column and
+  # its SRAMs, with a buffer every 40 um. The builder's own tree for eight
+  # macros put pairs of tile pins across the spine on one net, with 490 ps of
+  # slew and 70 ps between the tiles.
+  set port_pin [lindex [[$block findBTerm clk] getBPins] 0]
+  set port_net [[$block findBTerm clk] getNet]
+  lassign [pin_centre $port_pin] port_x port_y
+  foreach iterm $tile_clock_pins {
+    set tile [$iterm getInst]
+    lassign [pin_centre $iterm] pin_x pin_y
+    set side [expr {[$tile getOrient] eq "R0" ? 1 : -1}]
+    set lane_x [expr {$pin_x + $side * $channel / 2}]
+    set path [list $port_x $port_y $lane_x $port_y $lane_x $pin_y $pin_x $pin_y]
+    set buffers [clock_chain [$tile getName]_clock $port_net [points_along $path 40.0 3.0 3.0] $iterm]
+    puts "cts: [$tile getName]/clk by [llength $buffers] buffers"
+  }
+  estimate_parasitics -placement
+
+  # Balance at the slow corner. Every tile pin is delayed by buffers beside
+  # it to the latest one, and the rest of the tree by buffers at the clock
+  # pin until the engine's flops meet the tiles' flops.
+  set tile_mid_insertion [expr {([tile_insertion $slow_corner min] + [tile_insertion $slow_corner max]) / 2.0}]
+  set stage_delay 18.0
+  for {set round 0} {$round < 3} {incr round} {
+    set pin_target [tcl::mathfunc::max {*}[lmap iterm $tile_clock_pins {
+      pin_arrival [get_pins [[$iterm getInst] getName]/clk] $slow_corner
+    }]]
+    set added 0
+    foreach iterm $tile_clock_pins {
+      set tile [$iterm getInst]
+      set pin [get_pins [$tile getName]/clk]
+      set count [expr {int(floor(($pin_target - [pin_arrival $pin $slow_corner]) / $stage_delay + 0.5))}]
+      lassign [pin_centre $iterm] pin_x pin_y
+      set side [expr {[$tile getOrient] eq "R0" ? 1 : -1}]
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $clock_buffer -load_pins $pin \
+          -buffer_name [$tile getName]_clock_delay_${round}_$index -net_name [$tile getName]_clock_delay_${round}_$index \
+          -location [list [expr {$pin_x + $side * 2.0}] $pin_y]
+      }
+      incr added $count
+    }
+
+    # the register tree and the cfg_clk mux behind buffers at the clock pin
+    set register_target [expr {$pin_target + $tile_mid_insertion}]
+    set count [expr {int(floor(($register_target - [register_mean $slow_corner]) / $stage_delay + 0.5))}]
+    set root_pins {}
+    foreach root_iterm [[[$block findBTerm clk] getNet] getITerms] {
+      if {![string match u_tile_*_clock_0 [[$root_iterm getInst] getName]]} {
+        lappend root_pins [get_pins [[$root_iterm getInst] getName]/[[$root_iterm getMTerm] getName]]
+      }
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $clock_buffer -load_pins $root_pins \
+        -buffer_name clock_root_delay_${round}_$index -net_name clock_root_delay_${round}_$index \
+        -location [list [expr {$port_x + 5.0 + 2.0 * $index}] $port_y]
+      set driver [get_pins -of_objects [get_nets -of_objects [lindex $root_pins 0]] -filter "direction == output"]
+      set root_pins [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+    }
+    incr added $count
+    estimate_parasitics -placement
+    puts [format "cts: round %d, tile pins at %.1f ps, registers' mean at %.1f ps, %d delay buffers" \
+      $round $pin_target [register_mean $slow_corner] $added]
+    if {!$added} {
+      break
+    }
+  }
+}
 estimate_parasitics -placement
 set tree_lines [clock_lines]
 puts [join $tree_lines \n]

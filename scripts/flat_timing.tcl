@@ -1,9 +1,9 @@
 # Flat engine timing
 
-# One mode and one corner a session, run by scripts/flat_timing from the
-# project's root. The inputs come from FLAT_* variables in the environment.
 source flow/settings.tcl
 
+# Read a session input from the FLAT_* environment that scripts/flat_timing
+# sets; an input without a default must be given
 proc setting {name {default ""}} {
   set key FLAT_[string toupper $name]
   if {[info exists ::env($key)] && $::env($key) ne ""} {
@@ -26,6 +26,11 @@ proc elapsed {} {
   return "[expr {[clock seconds] - $::start}] s"
 }
 
+proc ui {seconds} {
+  return [format %.1f [sta::time_sta_ui $seconds]]
+}
+
+# session inputs
 set start [clock seconds]
 set mode [setting mode]
 set corner [setting corner]
@@ -36,20 +41,20 @@ set tile_spef [setting tile_spef build/$tile_master/6_final.spef]
 set sdc [setting sdc constraints/$engine_top/$mode.sdc]
 set report [setting report]
 set results [setting results]
-set tree_clock [setting clock clk]
-set measure_tree [setting measure_tree 0]
-set kit_clock_slew 60.0
 puts "flat_timing: $mode $corner"
 
-# Liberty of the corner, without the tile's model
+# read the corner's Liberty, without the tile's model
 # the kit's Liberty has timing groups on output pins of a few cells
 suppress_msg 1212
 foreach lib [concat [corner_libs $corner] [list $sram_lib]] {
-  read_liberty [need_file $lib]
+  if {![file readable $lib]} {
+    error "$lib is missing: run make kit"
+  }
+  read_liberty $lib
 }
 puts "flat_timing: Liberty read, [elapsed]"
 
-# Link both netlists; a missing module stops the link
+# link both netlists, with the tile copies expanded
 read_verilog [need_file $tile_netlist]
 read_verilog [need_file $engine_netlist]
 link_design -no_black_boxes $engine_top
@@ -68,14 +73,15 @@ if {![llength $srams]} {
 }
 puts "flat_timing: linked $engine_top with [llength $tiles] $tile_master copies and [llength $srams] $sram_master macros, [elapsed]"
 
-# Parasitics, the tile's once for every copy
+# Read the engine's parasitics first: each copy of the tile's then joins
+# its port nets to the engine's nets at the tile pins.
 read_spef [need_file $engine_spef]
 foreach tile $tiles {
   read_spef -path [get_full_name $tile] [need_file $tile_spef]
 }
 
-# Count the drivers left without parasitics that drive a load; an unused
-# input port has no net in the SPEF
+# count the loaded drivers left without parasitics
+# An unused input port has no net in the SPEF and is let through.
 set annotation [file rootname $report]_annotation.rpt
 report_parasitic_annotation -report_unannotated > $annotation
 set file [open $annotation]
@@ -116,7 +122,8 @@ foreach name [lrange $unannotated 0 9] {
 }
 
 # Read the SDC for a built tree. Every object query must match, as in the
-# flow, and a max transition on the clocks is kept as the slew limit.
+# flow, and a max transition that covers clock paths is kept as the limit
+# on clock slew.
 set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 foreach query $queries {
   rename ::$query {}
@@ -153,10 +160,7 @@ if {$failed} {
 set_propagated_clock [all_clocks]
 puts "flat_timing: $sdc read, [elapsed]"
 
-# Slack, TNS and violators of setup and hold
-proc ui {seconds} {
-  return [format %.1f [sta::time_sta_ui $seconds]]
-}
+# report setup and hold, with the five worst paths of each
 set figures [dict create mode $mode corner $corner tiles [llength $tiles] \
   srams [llength $srams] unannotated_drivers [llength $unannotated]]
 set path_options {-format full_clock_expanded -fields {slew cap fanout} -digits 1}
@@ -164,7 +168,7 @@ sta::parse_report_path_options report_checks path_options full 0
 set file [open $report w]
 puts $file "Flat timing of $engine_top, mode $mode, corner $corner"
 puts $file "netlists $engine_netlist, $tile_netlist"
-puts $file "parasitics $engine_spef, $tile_spef for [llength $tiles] copies"
+puts $file "parasitics $engine_spef, $tile_spef on [llength $tiles] copies"
 puts $file "constraints $sdc\n"
 close $file
 foreach {check side} {setup max hold min} {
@@ -175,18 +179,21 @@ foreach {check side} {setup max hold min} {
   dict set figures ${check}_wns_ps [ui $worst]
   dict set figures ${check}_tns_ps [ui [sta::total_negative_slack_cmd $side]]
   dict set figures ${check}_violators [sta::endpoint_violation_count $side]
-  set ends [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+  set ends [lrange [find_timing_paths -path_delay $side -group_path_count 5 \
+    -endpoint_path_count 1 -sort_by_slack] 0 4]
   set file [open $report a]
-  puts $file "$check: worst slack [dict get $figures ${check}_wns_ps] ps, TNS [dict get $figures ${check}_tns_ps] ps, [dict get $figures ${check}_violators] violating endpoints"
-  puts $file "$check: the [llength [lrange $ends 0 4]] worst paths\n"
+  puts $file [format "%s: worst slack %s ps, TNS %s ps, %d violating endpoints" $check \
+    [dict get $figures ${check}_wns_ps] [dict get $figures ${check}_tns_ps] \
+    [dict get $figures ${check}_violators]]
+  puts $file "$check: the [llength $ends] worst paths\n"
   close $file
   sta::redirect_file_append_begin $report
-  sta::report_path_ends [lrange $ends 0 4]
+  sta::report_path_ends $ends
   sta::redirect_file_end
 }
 puts "flat_timing: slack reported, [elapsed]"
 
-# Clock edge that a sink pin responds to, from its check or launch arcs
+# Find the clock edge that a sink pin responds to, from its check or launch arcs
 proc active_edge {pin} {
   set active ""
   set edges [[lindex [$pin vertices] 0] out_edge_iterator]
@@ -201,8 +208,9 @@ proc active_edge {pin} {
   return $active
 }
 
-# Arrival of the clock at a pin for one edge, earliest or latest, from the
-# clock's own edge; empty when the clock does not reach the pin
+# Give the earliest (min) or latest (max) arrival of one clock at a pin for
+# one pin edge, counted from the clock's source edge; empty where the clock
+# does not reach the pin
 proc clock_arrival {pin edge side clock} {
   set clock_name [sta::get_name $clock]
   set found ""
@@ -234,13 +242,15 @@ proc clock_arrival {pin edge side clock} {
   return $found
 }
 
-if {$measure_tree} {
-  # Insertion delay at every flop and SRAM clock pin, midway between the
-  # early and the late arrival. Clock gates are not sinks.
+if {[setting measure_tree 0]} {
+  set tree_clock [setting clock clk]
   set clock [sta::find_clock $tree_clock]
   if {$clock eq "NULL" || $clock eq ""} {
     error "no clock $tree_clock in $sdc"
   }
+
+  # collect the flop and SRAM clock pins
+  # Clock gates are no sinks of the tree, and latches are left out.
   set sinks [dict create]
   foreach pin [all_registers -edge_triggered -clock_pins] {
     if {![get_property [get_cells -of_objects $pin] is_clock_gate]} {
@@ -251,6 +261,9 @@ if {$measure_tree} {
     set pin [get_pins [get_full_name $sram]/clk]
     dict set sinks [get_full_name $pin] $pin
   }
+
+  # Measure the insertion delay at each sink midway between the early and
+  # the late arrival, as sign-off does, so that the on-chip derates cancel.
   set tile_prefixes [lmap tile $tiles {string cat [get_full_name $tile] /}]
   set insertions {}
   set tile_sinks 0
@@ -258,7 +271,7 @@ if {$measure_tree} {
   dict for {name pin} $sinks {
     set edge [active_edge $pin]
     if {$edge eq ""} {
-      error "no active clock edge found at [get_full_name $pin]"
+      error "no active clock edge found at $name"
     }
     set early [clock_arrival $pin $edge min $clock]
     set late [clock_arrival $pin $edge max $clock]
@@ -299,7 +312,7 @@ if {$measure_tree} {
   puts "flat_timing: insertion of $tree_clock measured at [llength $insertions] sinks, [elapsed]"
 
   # Walk every clock's tree from its sources through wires, buffers, gates
-  # and muxes to the sink pins, and keep the worst slew on the way
+  # and muxes to the sink pins, and keep the worst slew on the way.
   set level {}
   foreach tree [all_clocks] {
     foreach source [$tree sources] {
@@ -333,14 +346,15 @@ if {$measure_tree} {
     }
     set level $next
   }
-  if {[info exists ::env(FLAT_CLOCK_SLEW_LIMIT)] && $::env(FLAT_CLOCK_SLEW_LIMIT) ne ""} {
-    set limit $::env(FLAT_CLOCK_SLEW_LIMIT)
-    set limit_source option
-  } elseif {$sdc_clock_slew ne ""} {
+
+  # take the slew limit from the option, the SDC or the kit, in that order
+  set limit [setting clock_slew_limit none]
+  set limit_source option
+  if {$limit eq "none" && $sdc_clock_slew ne ""} {
     set limit $sdc_clock_slew
     set limit_source SDC
-  } else {
-    set limit $kit_clock_slew
+  } elseif {$limit eq "none"} {
+    set limit 60.0
     set limit_source kit
   }
   dict set figures clock_tree_pins [dict size $seen]
@@ -349,30 +363,29 @@ if {$measure_tree} {
   dict set figures clock_slew_limit_ps [format %.1f $limit]
   dict set figures clock_slew_limit_source $limit_source
 
-  # Add the clock figures and the extremes to the report
+  # add the tree to the report
   set file [open $report a]
-  puts $file "\nclock $tree_clock, insertion delay midway between early and late arrival"
+  puts $file "\nclock $tree_clock, insertion delay midway between the early and the late arrival"
   puts $file [format "%-10s %8s  %s" "" ps pin]
-  foreach {label key} {latest insertion_max earliest insertion_min} {
-    puts $file [format "%-10s %8.1f  %s" $label [dict get $figures ${key}_ps] [dict get $figures ${key}_pin]]
-  }
+  puts $file [format "%-10s %8.1f  %s" latest $latest $latest_pin]
+  puts $file [format "%-10s %8.1f  %s" earliest $earliest $earliest_pin]
   puts $file [format "%-10s %8.1f  over %d sinks, %d in the tiles, %d SRAM" skew \
-    [dict get $figures skew_ps] [llength $insertions] $tile_sinks $sram_sinks]
-  puts $file [format "%-10s %8.1f  %s, limit %.1f ps (%s), over %d clock tree pins" slew \
+    [expr {$latest - $earliest}] [llength $insertions] $tile_sinks $sram_sinks]
+  puts $file [format "%-10s %8.1f  %s, limit %.1f ps (%s), over %d pins of every clock tree" slew \
     $worst_slew $worst_pin $limit $limit_source [dict size $seen]]
-  puts $file "\nlatest 10 sinks"
+  puts $file "\nlatest sinks"
   foreach item [lrange [lreverse $insertions] 0 9] {
     puts $file [format "%10.1f  %s" {*}$item]
   }
-  puts $file "\nearliest 10 sinks"
+  puts $file "\nearliest sinks"
   foreach item [lrange $insertions 0 9] {
     puts $file [format "%10.1f  %s" {*}$item]
   }
   close $file
-  puts "flat_timing: clock tree of [dict size $seen] pins walked, [elapsed]"
+  puts "flat_timing: [dict size $seen] clock tree pins walked, [elapsed]"
 }
 
-# Write the figures for the driver, the completion mark last
+# write the figures for the driver, the completion mark last
 dict set figures run_time_s [expr {[clock seconds] - $start}]
 set file [open $results w]
 dict for {key value} $figures {
