@@ -4,8 +4,17 @@ set fast_corner FF
 set clock_buffer BUFx12f_ASAP7_75t_$first_flavour
 set clock_layers(sae_tile) M4-M6
 set clock_layers(sae_engine) M4-M7
-set cts_macro_args(sae_tile) {}
-set cts_macro_args(sae_engine) {-macro_clustering_size 1 -macro_clustering_max_diameter 10 -distance_between_buffers 50}
+# global-route rounds, and whether overflow may be left to detailed routing
+set congestion_rounds(sae_tile) 50
+set congestion_rounds(sae_engine) 10
+set congestion_args(sae_tile) {}
+set congestion_args(sae_engine) {-allow_congestion}
+
+# leaf clusters: sinks and diameter in um; the engine's smaller ones keep
+# the slew of clusters whose leaf buffer is pushed out of the packed spine
+# bottom (67 ps at 30 sinks within 34 um) under the kit's 60 ps
+set cts_cluster(sae_tile) {30 30}
+set cts_cluster(sae_engine) {20 20}
 
 # Read the slow and fast Liberty, with the macros' views at both corners
 proc read_corners {} {
@@ -50,6 +59,18 @@ proc set_wires {} {
   source $kit_dir/setRC.tcl
   set_wire_rc -clock -layer M5
   set_routing_layers -signal $min_layer-$max_layer($level) -clock $clock_layers($level)
+}
+
+# Gcells with overflow in a congestion report; the router writes none when
+# there is no overflow
+proc congestion_count {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  set count [regexp -all {violation type:} [read $file]]
+  close $file
+  return $count
 }
 
 # Worst and total slack of one corner in ps, max for setup and min for hold

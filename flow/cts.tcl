@@ -52,8 +52,9 @@ foreach inst [$block getInsts] {
 # Build the tree from one strong buffer in small clusters: clock-pin slew
 # stays under the kit's 60 ps, and the gated branches are balanced against
 # the free ones by their insertion delay.
+lassign $cts_cluster($level) cluster_size cluster_diameter
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 30 \
+  -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
   -dont_use_dummy_load -repair_clock_nets
 
 # Give each SRAM a clock buffer of its own beside its clock pin, fed from

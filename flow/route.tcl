@@ -20,8 +20,14 @@ set_global_routing_layer_adjustment M2 0.6
 set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4-$max_layer($level) 0.2
 
-# global route; it stops on any overflow left
-global_route -congestion_iterations 50 -congestion_report_file $reports/6_congestion.rpt -verbose
+# Global route. The tile stops on any overflow left. At the engine a few
+# nets into the tiles' bottom edges end up over the tiles' obstructions, and
+# fifty rounds of rip-up took over an hour without clearing them, so the
+# engine goes on to detailed routing after ten rounds and reports what is
+# left.
+global_route -congestion_iterations $congestion_rounds($level) {*}$congestion_args($level) \
+  -congestion_report_file $reports/6_congestion.rpt -verbose
+set overflow_gcells [congestion_count $reports/6_congestion.rpt]
 estimate_parasitics -global_routing
 set global_lines [slack_lines]
 puts [join $global_lines \n]
@@ -31,7 +37,7 @@ global_route -start_incremental
 repair_timing -setup -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt
+global_route -end_incremental {*}$congestion_args($level) -congestion_report_file $reports/6_congestion_repair.rpt
 estimate_parasitics -global_routing
 puts [join [slack_lines] \n]
 
@@ -54,7 +60,7 @@ write_db $out_dir/6_route.odb
 write_report 6_route.rpt [concat \
   [list [format "%-22s %d (%+d in repair)" instances [llength [$block getInsts]] \
     [expr {[llength [$block getInsts]] - $before}]]] \
-  [list [format "%-22s 0 (global_route stops on any)" overflow]] \
+  [list [format "%-22s %d gcells after global route" overflow $overflow_gcells]] \
   [lmap line $global_lines {string map {setup_ global_setup_ hold_ global_hold_} $line}] \
   [list \
     [format "%-22s %d" drc_violations $drc_count] \

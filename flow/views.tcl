@@ -36,6 +36,24 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $views/${lev
 set written [list $views/${level}_$corner.lib]
 if {$corner eq $slow_corner} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef.new
+
+  # Obstruct the whole footprint on every layer of the abstract. The writer
+  # stops at the last row's shapes and leaves a strip under the top edge
+  # free, where a router at the level above would meet the rails.
+  set file [open $views/$level.lef.new]
+  set abstract [read $file]
+  close $file
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set footprint [format "RECT  0 0 %g %g ;" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+  set obstruction_start [string first "  OBS" $abstract]
+  set obstruction_end [string first "  END" $abstract $obstruction_start]
+  set obstructions [regsub -all {RECT\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s*;} \
+    [string range $abstract $obstruction_start $obstruction_end] $footprint]
+  set abstract [string replace $abstract $obstruction_start $obstruction_end $obstructions]
+  set file [open $views/$level.lef.new w]
+  puts -nonewline $file $abstract
+  close $file
   if {[file exists $views/$level.lef] && ![catch {exec cmp -s $views/$level.lef.new $views/$level.lef}]} {
     file delete $views/$level.lef.new
     puts "views: $views/$level.lef unchanged"

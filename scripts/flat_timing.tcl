@@ -124,11 +124,13 @@ foreach name [lrange $unannotated 0 9] {
 # Read the SDC for a built tree. Every object query must match, as in the
 # flow, and a max transition that covers clock paths is kept as the limit
 # on clock slew.
+# The query runs through uplevel on a plain list: sta's warnings parse the
+# calling command as a list, which {*}$args is not.
 set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 foreach query $queries {
   rename ::$query {}
   proc ::$query {args} [string map [list QUERY $query] {
-    set found [::sta::QUERY {*}$args]
+    set found [uplevel 1 [linsert $args 0 ::sta::QUERY]]
     if {![llength $found] && "-quiet" ni $args} {
       error "QUERY $args matches nothing"
     }
@@ -139,12 +141,13 @@ set sdc_clock_slew ""
 rename ::set_max_transition ::flat_set_max_transition
 proc ::set_max_transition {args} {
   set value [lsearch -inline -regexp $args {^[0-9.eE+-]+$}]
-  if {"-data_path" ni $args && $value ne ""} {
+  set clock_path [expr {"-clock_path" in $args || [lindex $args end] eq [current_design]}]
+  if {$clock_path && "-data_path" ni $args && $value ne ""} {
     if {$::sdc_clock_slew eq "" || $value < $::sdc_clock_slew} {
       set ::sdc_clock_slew $value
     }
   }
-  uplevel 1 [list ::flat_set_max_transition {*}$args]
+  uplevel 1 [linsert $args 0 ::flat_set_max_transition]
 }
 set ::clock_tree_built 1
 set failed [catch {read_sdc [need_file $sdc]} message]
@@ -160,17 +163,28 @@ if {$failed} {
 set_propagated_clock [all_clocks]
 puts "flat_timing: $sdc read, [elapsed]"
 
+# start the report with the inputs
+set file [open $report w]
+puts $file "Flat timing of $engine_top, mode $mode, corner $corner"
+puts $file "netlists $engine_netlist, $tile_netlist"
+puts $file "parasitics $engine_spef, $tile_spef on [llength $tiles] copies"
+puts $file "constraints $sdc"
+
+# name the register that each clock's port budgets count from
+if {[array exists ::clock_arrival::chosen]} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    regexp {^([^,]+),(.*)$} $key -> name pin
+    puts $file "port budgets of $name count from $pin"
+  }
+}
+puts $file ""
+close $file
+
 # report setup and hold, with the five worst paths of each
 set figures [dict create mode $mode corner $corner tiles [llength $tiles] \
   srams [llength $srams] unannotated_drivers [llength $unannotated]]
 set path_options {-format full_clock_expanded -fields {slew cap fanout} -digits 1}
 sta::parse_report_path_options report_checks path_options full 0
-set file [open $report w]
-puts $file "Flat timing of $engine_top, mode $mode, corner $corner"
-puts $file "netlists $engine_netlist, $tile_netlist"
-puts $file "parasitics $engine_spef, $tile_spef on [llength $tiles] copies"
-puts $file "constraints $sdc\n"
-close $file
 foreach {check side} {setup max hold min} {
   set worst [sta::worst_slack_cmd $side]
   if {abs($worst) > 1.0} {
