@@ -10,11 +10,11 @@ set congestion_rounds(sae_engine) 10
 set congestion_args(sae_tile) {}
 set congestion_args(sae_engine) {-allow_congestion}
 
-# leaf clusters: sinks and diameter in um; the engine's smaller ones keep
-# the slew of clusters whose leaf buffer is pushed out of the packed spine
-# bottom (67 ps at 30 sinks within 34 um) under the kit's 60 ps
+# leaf clusters: sinks and diameter in um. At the engine, clusters of 20
+# within 20 um gave 122 ps of skew and 273 ps of slew at some pins, against
+# 63 ps and 43 ps at 30 within 30 um.
 set cts_cluster(sae_tile) {30 30}
-set cts_cluster(sae_engine) {20 20}
+set cts_cluster(sae_engine) {30 30}
 
 # Read the slow and fast Liberty, with the macros' views at both corners
 proc read_corners {} {
