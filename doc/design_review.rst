@@ -94,7 +94,7 @@ lock,design,bench``) on the RTL of the commit that the README names.
        ``capture`` the SDC times the held register port against ``clk``,
        with its reason.
      - ``signoff run`` in ``capture`` at both corners
-     - early check passed; full timing not run
+     - tile: passed in every mode (run 06); engine: see run 07
    * - R8
      - medium
      - March C- with solid and checkerboard backgrounds leaves intra-word
@@ -102,8 +102,11 @@ lock,design,bench``) on the RTL of the commit that the README names.
        fails every bank in simulation.
      - Seven data backgrounds and a walking phase (see R17). The project's
        simulations use a corrected model of the macro.
-     - ``+test=mbist``, ``+test=mbist_fault``
-     - passed
+     - ``+test=mbist``, ``+test=mbist_fault``; ``scripts/mbist_sim`` on
+       the final netlists
+     - bench passed; ``scripts/mbist_sim`` passed on the synthesized and a
+       placed engine netlist and failed as it should with a planted fault;
+       on the final netlists see run 07
    * - R9
      - medium
      - A synchronous reset behind a closed entry clock gate never reaches the
@@ -111,13 +114,14 @@ lock,design,bench``) on the RTL of the commit that the README names.
      - The entry clock gate opens on reset and on the drain's clear.
      - ``+test=reset_alone`` (reset in mid-batch, then a full batch);
        sign-off gate simulation from random starts
-     - bench passed; gate simulation not run
+     - bench passed; tile gate simulation passed (run 06)
    * - R10
      - high
      - 26,000 instances do not fit 57 x 92 um at 58%.
      - The tile is sized from its synthesized area at 58% and 1.6:1.
      - floorplan check in CI; tile utilization in the runs table
-     - 57.3% placed (floorplan check passed)
+     - 57.3% placed (floorplan check passed); 65.8% after the clock tree
+       and 3,453 hold cells (run 06)
    * - R11
      - high
      - With one feed point a bump, the SRAM columns' 4.3 W/mm2 gives an
@@ -126,15 +130,20 @@ lock,design,bench``) on the RTL of the commit that the README names.
        the SRAM columns, sources on the M9 straps under each bump's pad, drop
        estimated at floorplan.
      - IR estimate at floorplan; ``signoff run`` (ir) at both levels
-     - estimate 2.22% (engine), 0.69% (tile) after stitching, both over their shares; sign-off not run
+     - tile: sign-off's drop 0.12% on the workload (run 06); engine: see
+       run 07
    * - R12
      - medium
      - A clock pin at the bottom edge gives no margin under 595 ps with 300
        ps in the tile.
-     - Clock pin at mid-height on the left edge, M7 trunk with large
-       buffers: 240 ps top, 300 ps tile, 55 ps margin.
+     - Clock pin at mid-height on the left edge. Each tile pin has a
+       buffered branch of its own, balanced with the rest of the tree at
+       the slow corner (about 280 ps to the tile pins and 150 to 195 ps in
+       the tile).
      - insertion and skew script at every corner; ``signoff run`` (clocks)
-     - not built yet
+     - tree built with a branch for each tile (run 05): 504 ps of
+       insertion and about 100 ps of skew after repair, estimated from
+       placement; tile clocks check passed (run 06)
    * - R13
      - medium
      - Tiles on the die edge leave no rows for the port buffers.

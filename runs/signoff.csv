@@ -1,0 +1,16 @@
+name,figure,value
+sae_tile,bench_accumulate_end_ns,3354.74
+sae_tile,bench_accumulate_start_ns,2220.99
+sae_tile,bench_batch_cycles,1454
+sae_tile,cell_area_um2,4343.16
+sae_tile,core_area_um2,6656.29
+sae_tile,die_area_um2,7041.32
+sae_tile,excepted_endpoints,0
+sae_tile,exceptions,4
+sae_tile,hold_slack_ns,0.004708
+sae_tile,period_ns,1.25
+sae_tile,power_mw,4.4734
+sae_tile,setup_slack_ns,0.044597
+sae_tile,synth_cells,25891
+sae_tile,timed_endpoints,41944
+sae_tile,wire_length_um,138581
