@@ -10,6 +10,15 @@ set congestion_rounds(sae_engine) 10
 set congestion_args(sae_tile) {}
 set congestion_args(sae_engine) {-allow_congestion}
 
+# Timing repair after global route, and the detailed router's last round.
+# At the engine, setup repair over all 628 failing endpoints ran for over
+# 20 minutes without finishing its first pass, so it mends the worst paths
+# only, and the router stops after five rounds; what is left is reported.
+set route_setup_repair(sae_tile) {-repair_tns 100}
+set route_setup_repair(sae_engine) {-repair_tns 0 -max_passes 10}
+set droute_args(sae_tile) {}
+set droute_args(sae_engine) {-droute_end_iter 4}
+
 # leaf clusters: sinks and diameter in um. At the engine, clusters of 20
 # within 20 um gave 122 ps of skew and 273 ps of slew at some pins, against
 # 63 ps and 43 ps at 30 within 30 um.

@@ -34,7 +34,7 @@ puts [join $global_lines \n]
 
 # repair against the routed estimate and route the changed nets again
 global_route -start_incremental
-repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -setup -skip_last_gasp {*}$route_setup_repair($level)
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental {*}$congestion_args($level) -congestion_report_file $reports/6_congestion_repair.rpt
@@ -49,7 +49,7 @@ if {[ant::antenna_violation_count]} {
 }
 
 # detailed route on the layers of set_wires, M1 for pin access only
-detailed_route -output_drc $reports/6_route_drc.rpt
+detailed_route -output_drc $reports/6_route_drc.rpt {*}$droute_args($level)
 set drc_count [drt::detailed_route_num_drvs]
 check_antennas -report_file $reports/6_antenna.rpt
 set antenna_count [ant::antenna_violation_count]

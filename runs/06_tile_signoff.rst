@@ -31,6 +31,13 @@ Sign-off passed every check that judges the design; the one failure is the
             error run: runs/signoff.csv has no row for sae_tile: run once with --record, and commit it
     SIGNOFF FAIL sae_tile (not signed off): 26 passed; failed: record; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
+A second whole run with ``--record`` (``-j 3``, 36 minutes) wrote the
+figures to ``runs/signoff.csv`` and gave the verdict::
+
+    PASS  drc          3 of 3 items passed, 2136 s
+    PASS  mutants      2 of 2 items passed, 2159 s
+    SIGNOFF PASS sae_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
 .. list-table::
    :header-rows: 1
 

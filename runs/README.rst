@@ -90,3 +90,21 @@ are given once the stage that measures them has run.
      - 0
      - 829 router, 69 DRC
      - 4,231 um2, 64.1%
+   * - `05 <05_engine_clock_tree.rst>`_ trial C
+     - sae_engine
+     - clock tree on the placed engine, tile views from the tile's tree
+     -
+     -
+     -
+     -
+     -
+     - insertion 496.8 ps, skew 62.8 ps at the flops, tile pins 275.6 to 279.5 ps
+   * - `06 <06_tile_signoff.rst>`_
+     - sae_tile
+     - GDS, ``SIGNOFF PASS``
+     - +44.6
+     - 0
+     - +4.7 ps at FF
+     - 0
+     - 0
+     - 4,343 um2, 65.8%
