@@ -10,12 +10,14 @@ set congestion_rounds(sae_engine) 10
 set congestion_args(sae_tile) {}
 set congestion_args(sae_engine) {-allow_congestion}
 
-# Timing repair after global route, and the detailed router's last round.
-# At the engine, setup repair over all 628 failing endpoints ran for over
-# 20 minutes without finishing its first pass, so it mends the worst paths
-# only, and the router stops after five rounds; what is left is reported.
-set route_setup_repair(sae_tile) {-repair_tns 100}
-set route_setup_repair(sae_engine) {-repair_tns 0 -max_passes 10}
+# Setup repair after global route, and the detailed router's last round.
+# At the engine, setup repair at global route ran single-threaded for over
+# 20 minutes without ending its first pass, on all 628 failing endpoints
+# and on the worst alone, so it is left out there and the router stops
+# after five rounds; what is left is reported and mended on the routed
+# database.
+set route_setup_repair(sae_tile) 1
+set route_setup_repair(sae_engine) 0
 set droute_args(sae_tile) {}
 set droute_args(sae_engine) {-droute_end_iter 4}
 

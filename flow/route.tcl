@@ -28,13 +28,16 @@ set_global_routing_layer_adjustment M4-$max_layer($level) 0.2
 global_route -congestion_iterations $congestion_rounds($level) {*}$congestion_args($level) \
   -congestion_report_file $reports/6_congestion.rpt -verbose
 set overflow_gcells [congestion_count $reports/6_congestion.rpt]
+write_db $out_dir/6_1_groute.odb
 estimate_parasitics -global_routing
 set global_lines [slack_lines]
 puts [join $global_lines \n]
 
 # repair against the routed estimate and route the changed nets again
 global_route -start_incremental
-repair_timing -setup -skip_last_gasp {*}$route_setup_repair($level)
+if {$route_setup_repair($level)} {
+  repair_timing -setup -skip_last_gasp -repair_tns 100
+}
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental {*}$congestion_args($level) -congestion_report_file $reports/6_congestion_repair.rpt
