@@ -10,14 +10,15 @@ set congestion_rounds(sae_engine) 10
 set congestion_args(sae_tile) {}
 set congestion_args(sae_engine) {-allow_congestion}
 
-# Setup repair after global route, and the detailed router's last round.
-# At the engine, setup repair at global route ran single-threaded for over
-# 20 minutes without ending its first pass, on all 628 failing endpoints
-# and on the worst alone, so it is left out there and the router stops
-# after five rounds; what is left is reported and mended on the routed
+# Repairs after global route, and the detailed router's last round. At the
+# engine, repair at global route ran single-threaded: setup repair did not
+# end its first pass in 20 minutes, on all 628 failing endpoints or on the
+# worst alone, nor hold repair in 10 minutes on five endpoints. The engine
+# goes from global to detailed routing without them, the router stops after
+# five rounds, and what is left is reported for repair on the routed
 # database.
-set route_setup_repair(sae_tile) 1
-set route_setup_repair(sae_engine) 0
+set route_repairs(sae_tile) {setup hold}
+set route_repairs(sae_engine) {}
 set droute_args(sae_tile) {}
 set droute_args(sae_engine) {-droute_end_iter 4}
 

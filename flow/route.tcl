@@ -3,7 +3,12 @@
 source flow/common.tcl
 source flow/backend.tcl
 
-read_db $out_dir/5_cts.odb
+# With FROM_GROUTE set, the run starts again from the global route's checkpoint
+if {[info exists ::env(FROM_GROUTE)]} {
+  read_db $out_dir/6_1_groute.odb
+} else {
+  read_db $out_dir/5_cts.odb
+}
 read_corners
 read_flow_constraints
 set_wires
@@ -25,24 +30,34 @@ set_global_routing_layer_adjustment M4-$max_layer($level) 0.2
 # fifty rounds of rip-up took over an hour without clearing them, so the
 # engine goes on to detailed routing after ten rounds and reports what is
 # left.
-global_route -congestion_iterations $congestion_rounds($level) {*}$congestion_args($level) \
-  -congestion_report_file $reports/6_congestion.rpt -verbose
+if {![info exists ::env(FROM_GROUTE)]} {
+  global_route -congestion_iterations $congestion_rounds($level) {*}$congestion_args($level) \
+    -congestion_report_file $reports/6_congestion.rpt -verbose
+  write_db $out_dir/6_1_groute.odb
+}
 set overflow_gcells [congestion_count $reports/6_congestion.rpt]
-write_db $out_dir/6_1_groute.odb
-estimate_parasitics -global_routing
-set global_lines [slack_lines]
-puts [join $global_lines \n]
+if {[info exists ::env(FROM_GROUTE)]} {
+  set global_lines {}
+} else {
+  estimate_parasitics -global_routing
+  set global_lines [slack_lines]
+  puts [join $global_lines \n]
+}
 
 # repair against the routed estimate and route the changed nets again
-global_route -start_incremental
-if {$route_setup_repair($level)} {
-  repair_timing -setup -skip_last_gasp -repair_tns 100
+if {[llength $route_repairs($level)]} {
+  global_route -start_incremental
+  if {"setup" in $route_repairs($level)} {
+    repair_timing -setup -skip_last_gasp -repair_tns 100
+  }
+  if {"hold" in $route_repairs($level)} {
+    repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+  }
+  detailed_placement
+  global_route -end_incremental {*}$congestion_args($level) -congestion_report_file $reports/6_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  puts [join [slack_lines] \n]
 }
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40
-detailed_placement
-global_route -end_incremental {*}$congestion_args($level) -congestion_report_file $reports/6_congestion_repair.rpt
-estimate_parasitics -global_routing
-puts [join [slack_lines] \n]
 
 # Check antennas by the technology LEF's rules. The kit has none and no
 # diode cell, so a finding stops the run rather than calling repair.
