@@ -13,7 +13,7 @@ Chains
 
 Chain ``c`` (0 to 31) runs from ``scan_in[c]`` through top segment ``c``, a
 lockup latch, segment ``c mod 4`` of tile ``u_tile_<c div 4>``, and out to
-``scan_out[c]``. The lengths in the placement run recorded in runs/ are:
+``scan_out[c]``. The lengths in the engine's placement of run 07 are:
 
 .. list-table::
    :header-rows: 1
@@ -28,12 +28,12 @@ lockup latch, segment ``c mod 4`` of tile ``u_tile_<c div 4>``, and out to
      - 1,274 (segments 0 and 1), 1,273 (segments 2 and 3)
    * - top segments
      - 32
-     - 8,026
-     - 250 or 251
+     - 8,068
+     - 252 or 253
    * - full chains
      - 32
-     - 48,778
-     - 1,524 or 1,525
+     - 48,820
+     - 1,525 or 1,526
 
 The longer top segments go to the chains whose tile segment is shorter, so
 that the full chains differ by one flop at most.

@@ -12,68 +12,102 @@ register port, MBIST and an IEEE 1149.1 TAP.
 
 ![sae_engine after placement](runs/img/sae_engine_place.png)
 
-The engine after placement: tiles (blue) in two columns, the SRAM banks (orange) beside their lanes' tiles, and the spine's logic between them.
+The engine after placement: tiles (blue) in two columns, the SRAM banks
+(orange) beside their lanes' tiles, and the spine's logic between them. The
+routed tile is pictured in [run 06](runs/06_tile_signoff.rst).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the scan chains in
-[doc/scan.rst](doc/scan.rst), and the review findings with their covering
-tests in [doc/design_review.rst](doc/design_review.rst). The runs that
-decided something are recorded in [runs/](runs/README.rst).
+[doc/scan.rst](doc/scan.rst), what chip integration receives in
+[doc/integration.rst](doc/integration.rst), and the review findings with
+their covering tests in [doc/design_review.rst](doc/design_review.rst). The
+runs that decided something are recorded in [runs/](runs/README.rst).
 
 ## Status
 
-This is the trial netlist: the full-size RTL passes its testbench, and both
-levels are placed at 800 MHz on the designed floorplan. The tile has been
-through one back-end trial with a route cut short; the engine's clock tree,
-routing, GDS and sign-off in every mode are not done yet, so the design is
-not signed off.
+RTL freeze: the RTL under `rtl/` is frozen at commit 84acc45, the last commit
+that changed it; the runs below were made on that RTL. A later RTL change
+needs its reason from a report, a review or a failing test.
+
+The tile is signed off: `signoff run signoff/sae_tile.toml` gave
+`SIGNOFF PASS sae_tile` on its GDS, in every mode at the slow, typical and
+fast corners ([run 06](runs/06_tile_signoff.rst)). The engine is not signed
+off. Its clock tree is built, with a buffered branch to
+each tile ([run 05](runs/05_engine_clock_tree.rst)), but its route is not
+finished: global routing left 169 gcells over capacity, global-route
+parasitics show the crossbar's allocator paths 213 ps short at the slow
+corner, and the detailed route's first round left 30,535 markers
+([run 07](runs/07_engine_route.rst)). The engine has no GDS yet, and its
+whole sign-off run, the flat timing across both levels, and the shift and
+MBIST simulations on its final netlist have not been run.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Uniform batch, START to last drain | at most 1,800 cycles | 1,454 cycles | bench `+test=workload` | met |
 | Testbench on the RTL | every run passes | 12 of 12 runs pass | `signoff --only lock,design,bench` | met |
-| Mutants caught | 26 of 30, 14 of 20 control | passed, no survivor | `signoff --only mutants` in CI | met |
-| Tile instances | estimate 26,000 | 25,891 at E = 40 (22,909 at 32, 28,185 at 48) | [run 01](runs/01_trial_synthesis.rst) | E set to 40 |
-| Top instances | estimate 18,000, size check 54,000 | 39,757 | [run 03](runs/03_placement.rst) | over the estimate |
-| Tile shape and utilization | 1.6:1, 58% | 1.59:1, 57.9% after the scan swap, 57.3% placed | run 03 | met |
-| Top channels | at most 10 um | 8.0 um widest | run 03, floorplan check | met |
-| Placed setup slack, slow corner, ideal clocks | no worse than -62 ps | tile +18.0 ps, engine +2.5 ps | run 03 | met |
-| SLVT share | at most 35% a level | tile 2.9%, engine 3.4% placed | run 03 | met |
-| Scan chains | 32, within 2% | 1,524 to 1,525 flops, 34 lockup latches | run 03, `scripts/chain_lengths.py` | met |
-| Static IR drop estimate, 1.25 x power | tile 0.5%, engine 1.9% | tile 0.69%, engine 2.22% | run 03 | open |
-| Insertion delay and skew | 595 ps, 100 ps | tile alone 196.7 ps, 22.5 ps; engine tree not built | [run 04](runs/04_tile_backend_trial.rst) | open |
-| Setup and hold, every mode and corner | no negative slack | tile +34.0 ps setup, +4.5 ps hold on an unfinished route; engine not routed | run 04 | open |
-| DRC, LVS, antennas | clean | tile trial route cut short: 829 router and 69 DRC markers, 24 shorts | run 04 | open |
+| Coverage, lines and branches | 90% | tile 97.8% and 97.5%; engine passed | run 06; `signoff --only coverage` | met |
+| Mutants caught | 26 of 30, 14 of 20 control | tile 30 of 30 and 20 of 20; engine passed | run 06; CI | met |
+| Tile instances | estimate 26,000 | 25,891 synthesized, 28,906 placed cells at the end | [run 01](runs/01_trial_synthesis.rst), run 06 | E set to 40 |
+| Top instances | estimate 18,000, size check 54,000 | 39,820 synthesized | engine synthesis | over the estimate |
+| Tile shape and utilization | 1.6:1, 58% | 1.59:1, 57.3% placed, 65.8% after 3,453 hold cells | [run 03](runs/03_placement.rst), run 06 | met at placement |
+| Top channels | at most 10 um | 8.0 um widest | floorplan check | met |
+| SLVT share | at most 35% a level | tile 2.6% (743 of 28,906 cells) | `scripts/slvt_share.py`, run 06 | tile met |
+| Scan chains | 32, within 2% | 1,525 to 1,526 flops, 34 lockup latches; tile chains shift on the final netlist | `scripts/chain_lengths.py`, `scripts/shift_sim` | met |
+| Tile setup and hold, every mode, SS, TT and FF | no negative slack | +44.6 ps setup at SS, +4.7 ps hold at FF | [run 06](runs/06_tile_signoff.rst) | met |
+| Tile clock tree | inside the engine's 595 ps and 100 ps | 211.1 ps insertion, 26.7 ps skew, 38.9 ps clock-pin slew | run 06 | met |
+| Tile power and static IR drop | 0.5% share | 4.47 mW on the accumulate pass, 0.12% | run 06 | met |
+| Tile DRC, LVS, routing | clean | 0 markers, LVS passed, 0 router violations | run 06 | met |
+| Engine clock insertion and skew, SS | 595 ps, 100 ps over every flop and SRAM | 504.0 ps; 100.4 ps over the engine's flops, tile flops 425.6 to 472.4 ps (placement parasitics) | [run 07](runs/07_engine_route.rst) | open: routed figures not measured |
+| Engine setup, every mode and corner | no negative slack | +1.7 ps after the clock tree; -213 ps at SS with global-route parasitics on the crossbar's allocator paths | run 07 | open |
+| Engine routing, DRC, LVS | clean | 169 gcells over capacity after global route, 30,535 router markers after the first detailed round | run 07 | open |
+| Static IR drop, engine | 1.9% share | estimate 2.22% at placement from a default activity; sign-off not run | [run 03](runs/03_placement.rst) | open |
+| Engine sign-off in every mode | `SIGNOFF PASS` | not run | | open |
+| Flat timing, shift simulation of 32 chains, MBIST through the TAP on the final netlists | pass | not run: the engine has no final netlist yet; MBIST through the TAP passed on the synthesized and a placed engine netlist | `scripts/mbist_sim` | open |
 
-The figures come from commit 6957ed4, whose flow and RTL the runs records
-name with their commands; the mutant figure from the CI script's run on
-commit cdf0e72, with the same RTL. The IR figures are estimates from a default
-activity after placement, not sign-off's check, and the SRAM's timing view
-is typical-only, so every timing figure that crosses an SRAM pin is an
-estimate. Open items stand in [signoff/pending](signoff/pending).
+Open items stand in [signoff/pending](signoff/pending). The SRAM's timing
+view is typical-only (derated by 10% in the constraints), so every timing
+figure that crosses an SRAM pin is an estimate.
 
 ## Using it
 
 The project needs these tools on the path: Yosys (with `read_slang`),
-OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3, and the
-installed sign-off command `signoff`, which is the project's sign-off
-(only its `SIGNOFF PASS` verdict signs a level off). The ASAP7 platform is
-read where it lies, in `$FLOW_HOME/platforms/asap7`.
+OpenROAD with OpenSTA (`sta`), Verilator 5, Icarus Verilog, KLayout,
+Python 3, and the installed sign-off command `signoff`, which is the
+project's sign-off (only its `SIGNOFF PASS` verdict signs a level off). The
+ASAP7 platform is read where it lies, in `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
 | `bash scripts/ci.sh` | the test command: the checks below, which CI runs on every landing |
 | `make model` | checks the reference model's adder, writes `tests/cases/`, counts the MBIST coupling coverage |
-| `make tile` | `sae_tile` from RTL through placement, its views, IR estimate and floorplan check |
-| `make engine` | `sae_engine` likewise, on the tile's views |
+| `make tile` | `sae_tile` from RTL to GDS, its timing views and abstract, IR estimate and floorplan check |
+| `make engine` | `sae_engine` likewise, on the routed tile's views |
+| `make -k signoff` | both levels to GDS, `signoff run` on each, then the project's own checks below |
+| `make handoff` | the views for chip integration in `build/handoff/` (see the integration notes) |
 | `signoff run signoff/sae_engine.toml --only lock,design,bench` | the testbench on the RTL |
+
+The project's own checks, each run by `make signoff` and each seen to fail
+on a bad input:
+
+| Make target | Script | What it checks |
+|---|---|---|
+| `flat-timing` | `scripts/flat_timing` | both routed netlists with their parasitics in one session for each mode and corner: setup and hold, clock insertion (595 ps at SS) and skew (100 ps) at every flop and SRAM, clock-tree slew (60 ps) |
+| `chain-lengths` | `scripts/chain_lengths.py` | 32 chains within 2% of each other, from the chain hand-off files |
+| `shift-sim` | `scripts/shift_sim` | a pattern shifted through every chain of the final netlists |
+| `mbist-sim` | `scripts/mbist_sim` | MBIST started and read through the TAP on the final netlists, every bank passing |
+| `xcheck` | `scripts/xcheck` | four-state Icarus run of the final netlists: no control output unknown after reset |
+| `slvt-share` | `scripts/slvt_share.py` | SLVT at most 35% of each level's cells |
+| `floorplan-final` | `scripts/check_floorplan.tcl` | tile utilization at placement, channels, pin sides, macro orientation, chains, routing layers |
+| `engine-sources` | `scripts/power_sources.tcl` | the engine configuration's feed points equal the straps under the bump pads |
 
 Every result is rebuilt from committed files under `build/`, which is
 not committed. Stages write their checkpoints to `build/<level>/` and their
 reports to `build/<level>/reports/`. `THREADS` sets the thread count of every
-tool (4 by default); runs repeat exactly at a fixed count.
+tool (4 by default); runs repeat exactly at a fixed count. The tile's detailed
+route needs about 12 GB of memory and the engine's more: keep large
+simulation builds off the machine while they run.
 
-The test command runs the sign-off command's lock, design, bench and
-mutant checks, the tile's flow through global placement with its floorplan
-check, and the early constraint check of both levels. It prints a line
-`N passed, N failed` and fails when any step fails.
+The test command runs the sign-off command's lock, design, bench, coverage
+and mutant checks at both levels, the tile's flow through placement with its
+floorplan check, and the early constraint check of both levels. It prints a
+line `N passed, N failed` and fails when any step fails.
