@@ -77,8 +77,13 @@ threads). Its first round took 27.5 minutes and 29 GB at its peak::
     eolKeepOut           0      0   6024      0    933      0   1957      0    615      0    266      0     72
     Total wire length = 751158 um.
 
-The route was still in its second round when this pass ended, so the engine
-has no routed database, GDS or sign-off run yet. For comparison, the tile's
+The second round, which ran beside a CI run, took 35.5 minutes and 32 GB at
+its peak and brought the markers down to 8,401::
+
+    [INFO DRT-0199]   Number of violations = 8401.
+
+The route was in its third round when this pass ended, so the engine has no
+routed database, GDS or sign-off run yet. For comparison, the tile's
 first round left 7,720 violations and reached none in its fifth.
 
 Open after this run, and the next steps they point to:

@@ -110,10 +110,10 @@ are given once the stage that measures them has run.
      - 4,343 um2, 65.8%
    * - `07 <07_engine_route.rst>`_
      - sae_engine
-     - clock tree, global route, first round of detailed route
+     - clock tree, global route, two rounds of detailed route
      - +1.7 after the tree; -213.2 at global route
      - -37,207 at global route
      - +10.6 ps at FF after the tree
      - 169 gcells
-     - 30,535 router markers after the first round
+     - 30,535 router markers after the first round, 8,401 after the second
      - 7,792 um2 of cells, 65,595 instances

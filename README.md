@@ -36,7 +36,8 @@ off. Its clock tree is built, with a buffered branch to
 each tile ([run 05](runs/05_engine_clock_tree.rst)), but its route is not
 finished: global routing left 169 gcells over capacity, global-route
 parasitics show the crossbar's allocator paths 213 ps short at the slow
-corner, and the detailed route's first round left 30,535 markers
+corner, and the detailed route left 30,535 markers after its first round
+and 8,401 after its second
 ([run 07](runs/07_engine_route.rst)). The engine has no GDS yet, and its
 whole sign-off run, the flat timing across both levels, and the shift and
 MBIST simulations on its final netlist have not been run.
@@ -59,7 +60,7 @@ MBIST simulations on its final netlist have not been run.
 | Tile DRC, LVS, routing | clean | 0 markers, LVS passed, 0 router violations | run 06 | met |
 | Engine clock insertion and skew, SS | 595 ps, 100 ps over every flop and SRAM | 504.0 ps; 100.4 ps over the engine's flops, tile flops 425.6 to 472.4 ps (placement parasitics) | [run 07](runs/07_engine_route.rst) | open: routed figures not measured |
 | Engine setup, every mode and corner | no negative slack | +1.7 ps after the clock tree; -213 ps at SS with global-route parasitics on the crossbar's allocator paths | run 07 | open |
-| Engine routing, DRC, LVS | clean | 169 gcells over capacity after global route, 30,535 router markers after the first detailed round | run 07 | open |
+| Engine routing, DRC, LVS | clean | 169 gcells over capacity after global route, 30,535 router markers after the first detailed round, 8,401 after the second | run 07 | open |
 | Static IR drop, engine | 1.9% share | estimate 2.22% at placement from a default activity; sign-off not run | [run 03](runs/03_placement.rst) | open |
 | Engine sign-off in every mode | `SIGNOFF PASS` | not run | | open |
 | Flat timing, shift simulation of 32 chains, MBIST through the TAP on the final netlists | pass | not run: the engine has no final netlist yet; MBIST through the TAP passed on the synthesized and a placed engine netlist | `scripts/mbist_sim` | open |
