@@ -154,9 +154,10 @@ $(ENGINE)/reports/check_floorplan.rpt: $(ENGINE)/4_place.odb scripts/check_floor
 
 # engine back end, on the routed tile's views
 
-.PHONY: engine-cts engine-route engine-final
+.PHONY: engine-cts engine-route engine-eco engine-final
 engine-cts: $(ENGINE)/5_cts.odb
 engine-route: $(ENGINE)/6_route.odb
+engine-eco: $(ENGINE)/6_eco.odb
 engine-final: $(ENGINE)/6_final.gds
 
 $(ENGINE)/5_cts.odb: $(ENGINE)/4_place.odb $(TILE_LIBS) flow/cts.tcl $(BACKEND) $(ENGINE_SDC)
@@ -165,7 +166,10 @@ $(ENGINE)/5_cts.odb: $(ENGINE)/4_place.odb $(TILE_LIBS) flow/cts.tcl $(BACKEND) 
 $(ENGINE)/6_route.odb: $(ENGINE)/5_cts.odb flow/route.tcl $(BACKEND) $(ENGINE_SDC)
 	LEVEL=sae_engine $(OPENROAD) flow/route.tcl 2>&1 | tee $(ENGINE)/logs/6_route.log
 
-$(ENGINE)/6_final.gds: $(ENGINE)/6_route.odb $(TILE)/6_final.gds flow/finish.tcl flow/layout_image.py $(BACKEND) $(ENGINE_SDC)
+$(ENGINE)/6_eco.odb: $(ENGINE)/6_route.odb flow/eco.tcl $(BACKEND) $(ENGINE_SDC)
+	LEVEL=sae_engine $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_eco.log
+
+$(ENGINE)/6_final.gds: $(ENGINE)/6_eco.odb $(TILE)/6_final.gds flow/finish.tcl flow/layout_image.py $(BACKEND) $(ENGINE_SDC)
 	LEVEL=sae_engine $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ENGINE)/logs/6_final.log
 
 $(ENGINE)/6_final.odb $(ENGINE)/6_final.def $(ENGINE)/6_final.v $(ENGINE)/6_final.spef: $(ENGINE)/6_final.gds

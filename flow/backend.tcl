@@ -10,17 +10,35 @@ set congestion_rounds(sae_engine) 10
 set congestion_args(sae_tile) {}
 set congestion_args(sae_engine) {-allow_congestion}
 
+# Global-route capacity kept back on each layer. The tile keeps most of M2
+# and M3 for pin access: at 0.3 they were half full and the detailed
+# router's first pass took 25 minutes over 8,900 markers, most of them
+# end-of-line rules on M2. At the engine the reads of all 16 banks meet the
+# crossbar in the strip's middle, where 0.45 on M3 and 0.2 above left 169
+# gcells over capacity after ten rounds; 0.3 and 0.1 left none.
+set layer_adjustments(sae_tile) {M2 0.6 M3 0.45 M4-M6 0.2}
+set layer_adjustments(sae_engine) {M2 0.6 M3 0.3 M4-M7 0.1}
+
 # Repairs after global route, and the detailed router's last round. At the
 # engine, repair at global route ran single-threaded: setup repair did not
 # end its first pass in 20 minutes, on all 628 failing endpoints or on the
 # worst alone, nor hold repair in 10 minutes on five endpoints. The engine
 # goes from global to detailed routing without them, the router stops after
-# five rounds, and what is left is reported for repair on the routed
+# ten rounds, and what is left is reported for repair on the routed
 # database.
 set route_repairs(sae_tile) {setup hold}
 set route_repairs(sae_engine) {}
 set droute_args(sae_tile) {}
-set droute_args(sae_engine) {-droute_end_iter 4}
+set droute_args(sae_engine) {-droute_end_iter 10}
+
+# Timing ECO on the routed engine: rounds that move the gates of the worst
+# setup paths to SLVT and those of hold paths to RVT, up to this many paths
+# a round
+set eco_levels {sae_engine}
+set hold_flavour R
+set hold_cell HB2xp67_ASAP7_75t_R
+set eco_passes 6
+set eco_paths 3000
 
 # leaf clusters: sinks and diameter in um. At the engine, clusters of 20
 # within 20 um gave 122 ps of skew and 273 ps of slew at some pins, against
@@ -116,125 +134,6 @@ proc clock_figures {clock corner} {
   set latest [tcl::mathfunc::max {*}$arrivals]
   set earliest [tcl::mathfunc::min {*}$arrivals]
   return [list $latest [expr {$latest - $earliest}] [llength $arrivals]]
-}
-
-# Centre of an instance pin or a block pin in um
-proc pin_centre {object} {
-  set box [$object getBBox]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
-# Points every step um or less along a path of straight segments (a flat
-# list of corners), the first at first um from its start and the last at
-# last um before its end
-proc points_along {path step first last} {
-  set segments {}
-  set length 0.0
-  for {set index 0} {$index + 3 < [llength $path]} {incr index 2} {
-    lassign [lrange $path $index [expr {$index + 3}]] x0 y0 x1 y1
-    set segment_length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    lappend segments [list $x0 $y0 $x1 $y1 $length $segment_length]
-    set length [expr {$length + $segment_length}]
-  }
-  set usable [expr {max(0.0, $length - $first - $last)}]
-  set count [expr {int(ceil($usable / $step)) + 1}]
-  set points {}
-  for {set index 0} {$index < $count} {incr index} {
-    set target [expr {$count > 1 ? $first + $index * $usable / ($count - 1) : $first}]
-    foreach segment $segments {
-      lassign $segment x0 y0 x1 y1 start segment_length
-      if {$target <= $start + $segment_length || $segment eq [lindex $segments end]} {
-        set fraction [expr {$segment_length > 0 ? min(1.0, max(0.0, ($target - $start) / $segment_length)) : 0.0}]
-        lappend points [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
-        break
-      }
-    }
-  }
-  return $points
-}
-
-# A chain of clock buffers at the given points from a net to an instance
-# pin; returns the buffers
-proc clock_chain {name from_net points iterm} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster $::clock_buffer]
-  set net $from_net
-  set buffers {}
-  set index 0
-  foreach point $points {
-    lassign $point x y
-    set buffer [odb::dbInst_create $block $master ${name}_$index]
-    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block ${name}_net_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    lappend buffers $buffer
-    incr index
-  }
-  $iterm connect $net
-  return $buffers
-}
-
-# Mean arrival of clk at the registers' clock pins at one corner, in ps
-proc register_mean {corner} {
-  set arrivals {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    lappend arrivals [sta::time_sta_ui [dict get $corners $corner]]
-  }
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-
-# Arrival of clk at an instance pin at one corner, midway between early and late, in ps
-proc pin_arrival {pin corner} {
-  sta::worst_slack_cmd max
-  return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk $corner]]
-}
-
-# Insertion delay inside the tile at one corner in ps, from its timing view
-proc tile_insertion {corner side} {
-  set file [open build/$::tile_master/views/${::tile_master}_$corner.lib]
-  set text [read $file]
-  close $file
-  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $side]
-  if {![regexp $pattern $text -> value]} {
-    error "no ${side}_clock_tree_path in the tile's $corner view"
-  }
-  return $value
-}
-
-# Report lines of the tiles' clock pins at the engine: the spread of their
-# arrivals, and the latest arrival at a tile flop with the tile's own tree
-proc tile_clock_lines {} {
-  if {$::level ne $::engine_top} {
-    return {}
-  }
-  set lines {}
-  foreach corner [list $::slow_corner $::fast_corner] {
-    set arrivals {}
-    foreach pin [get_pins u_tile_*/clk] {
-      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-      lappend arrivals [sta::time_sta_ui [dict get $times clk $corner]]
-    }
-    set latest [tcl::mathfunc::max {*}$arrivals]
-    set earliest [tcl::mathfunc::min {*}$arrivals]
-    lappend lines [format "%-22s %.1f to %.1f ps at the pins, tile flops %.1f to %.1f ps" \
-      "tile_clock_$corner" $earliest $latest \
-      [expr {$earliest + [tile_insertion $corner min]}] [expr {$latest + [tile_insertion $corner max]}]]
-  }
-  return $lines
-}
-
-# Worst slew at the registers' clock pins over the loaded corners, in ps
-proc clock_pin_slew {} {
-  set worst 0.0
-  foreach pin [sta::all_registers -clock_pins] {
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-  }
-  return $worst
 }
 
 # The register tree's leaf buffer nearest to an instance. Leaf buffers of
@@ -376,35 +275,6 @@ proc clock_pin_slew {} {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
   return $worst
-}
-
-# The output net of the register tree's leaf buffer nearest to an instance.
-# Leaf buffers of clk's register tree carry the name clkbuf_leaf_*_clk_regs.
-proc nearest_leaf_net {inst} {
-  set x [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
-  set y [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}]
-  set best {}
-  set best_distance {}
-  foreach buffer [[ord::get_db_block] getInsts] {
-    if {![string match clkbuf_leaf_*_clk_regs [$buffer getName]]} {
-      continue
-    }
-    lassign [$buffer getLocation] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $buffer
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no leaf buffer of the register tree found"
-  }
-  foreach iterm [$best getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  error "leaf buffer [$best getName] has no output net"
 }
 
 # Report lines of the clock tree at both corners

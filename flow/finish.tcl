@@ -3,7 +3,11 @@
 source flow/common.tcl
 source flow/backend.tcl
 
-read_db $out_dir/6_route.odb
+if {$level in $eco_levels} {
+  read_db $out_dir/6_eco.odb
+} else {
+  read_db $out_dir/6_route.odb
+}
 read_corners
 set_wires
 set start [clock seconds]

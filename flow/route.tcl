@@ -18,18 +18,14 @@ set start [clock seconds]
 set block [ord::get_db_block]
 set before [llength [$block getInsts]]
 
-# Keep most of M2 and M3 for pin access: at 0.3 they were half full and the
-# detailed router's first pass took 25 minutes over 8,900 markers, most of
-# them end-of-line rules on M2
-set_global_routing_layer_adjustment M2 0.6
-set_global_routing_layer_adjustment M3 0.45
-set_global_routing_layer_adjustment M4-$max_layer($level) 0.2
+# global-route capacity kept back on each layer
+foreach {layers adjustment} $layer_adjustments($level) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
-# Global route. The tile stops on any overflow left. At the engine a few
-# nets into the tiles' bottom edges end up over the tiles' obstructions, and
-# fifty rounds of rip-up took over an hour without clearing them, so the
-# engine goes on to detailed routing after ten rounds and reports what is
-# left.
+# Global route. The tile stops on any overflow left. The engine goes on to
+# detailed routing after ten rounds and reports what is left, as fifty
+# rounds once ran past an hour.
 if {![info exists ::env(FROM_GROUTE)]} {
   global_route -congestion_iterations $congestion_rounds($level) {*}$congestion_args($level) \
     -congestion_report_file $reports/6_congestion.rpt -verbose

@@ -1,0 +1,181 @@
+# Timing ECO on the routed database
+
+source flow/common.tcl
+source flow/backend.tcl
+
+read_db $out_dir/6_route.odb
+read_corners
+set_wires
+set start [clock seconds]
+set block [ord::get_db_block]
+
+# extract the routed wires, one rule set for both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $out_dir/6_eco_input.spef
+file delete $level.totCap
+foreach corner [list $slow_corner $fast_corner] {
+  read_spef -corner $corner $out_dir/6_eco_input.spef
+}
+read_flow_constraints
+set before_lines [slack_lines]
+puts [join $before_lines \n]
+
+# Move the gates of failing setup paths to the fastest flavour. The flavours
+# share one layout apart from the implant, so the routed wires stay as they
+# are and only the GDS changes.
+set fast_flavour [lindex $flavours end]
+set slow_scene [sta::find_scene $slow_corner]
+set swapped 0
+for {set pass 1} {$pass <= $eco_passes} {incr pass} {
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max -scenes $slow_corner \
+                      -group_path_count $eco_paths -endpoint_path_count 1 -slack_max 0] {
+    # the path's pins run from the endpoint back through the launch clock
+    set start_pin [get_full_name [get_property $path_end startpoint]]
+    foreach pin [[$path_end path] pins] {
+      if {[get_full_name $pin] eq $start_pin} {
+        break
+      }
+      set name [get_full_name [$pin instance]]
+      if {$name ne ""} {
+        dict set candidates $name 1
+      }
+    }
+  }
+  set pass_swaps 0
+  foreach name [dict keys $candidates] {
+    set inst [get_cells $name]
+    set master [get_property $inst ref_name]
+    if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem flavour] || $flavour eq $fast_flavour} {
+      continue
+    }
+    set target $stem$fast_flavour
+    set barred 0
+    foreach pattern $dont_use {
+      if {[string match $pattern $target]} {
+        set barred 1
+      }
+    }
+    if {$barred} {
+      continue
+    }
+    set cell [get_lib_cells -quiet */$target]
+    if {![llength $cell]} {
+      continue
+    }
+    replace_cell $inst [lindex $cell 0]
+    incr pass_swaps
+  }
+  incr swapped $pass_swaps
+  lassign [corner_slack $slow_corner max] worst total
+  puts [format "eco pass %d: %d cells to %s, setup %.1f ps, TNS %.1f ps" $pass $pass_swaps $fast_flavour $worst $total]
+  if {$pass_swaps == 0 || $worst >= 0} {
+    break
+  }
+}
+
+# Slow the cells of failing hold paths, the launching register included, to
+# the slowest flavour. Most of these paths end on an SRAM input, whose hold
+# time is about 50 ps at every corner.
+set hold_swapped 0
+for {set pass 1} {$pass <= $eco_passes} {incr pass} {
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay min -scenes $fast_corner \
+                      -group_path_count $eco_paths -endpoint_path_count 1 -slack_max 0] {
+    set start_pin [get_full_name [get_property $path_end startpoint]]
+    foreach pin [[$path_end path] pins] {
+      set name [get_full_name [$pin instance]]
+      if {$name ne ""} {
+        dict set candidates $name 1
+      }
+      if {[get_full_name $pin] eq $start_pin} {
+        break
+      }
+    }
+  }
+  set pass_swaps 0
+  foreach name [dict keys $candidates] {
+    set inst [get_cells $name]
+    set master [get_property $inst ref_name]
+    if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem flavour] || $flavour eq $hold_flavour} {
+      continue
+    }
+    set cell [get_lib_cells -quiet */$stem$hold_flavour]
+    if {![llength $cell]} {
+      continue
+    }
+    replace_cell $inst [lindex $cell 0]
+    incr pass_swaps
+  }
+  incr hold_swapped $pass_swaps
+  lassign [corner_slack $fast_corner min] worst total
+  puts [format "eco hold pass %d: %d cells to %s, hold %.1f ps, TNS %.1f ps" $pass $pass_swaps $hold_flavour $worst $total]
+  if {$pass_swaps == 0 || $worst >= 0} {
+    break
+  }
+}
+
+# Put a delay cell in front of each endpoint that still misses hold, and
+# route again the nets whose pins changed. Cells already placed are locked
+# around legalization so that only the new cells move.
+set hold_ends {}
+foreach path_end [find_timing_paths -path_delay min -scenes $fast_corner \
+                    -group_path_count $eco_paths -endpoint_path_count 1 -slack_max 0] {
+  lappend hold_ends [get_full_name [get_property $path_end endpoint]]
+}
+set drc_count 0
+if {[llength $hold_ends]} {
+  free_hold_cells
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set touched {}
+  set index 0
+  foreach name $hold_ends {
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    lassign [pin_centre [$block findITerm $name]] x y
+    insert_buffer -buffer_cell $hold_cell -net $net -load_pins $pin -location [list $x $y] \
+      -buffer_name eco_hold_$index -net_name eco_hold_$index
+    lappend touched [get_full_name $net] eco_hold_$index
+    incr index
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental {*}$congestion_args($level)
+  detailed_route -output_drc $reports/6_eco_drc.rpt {*}$droute_args($level)
+  set drc_count [drt::detailed_route_num_drvs]
+  puts "eco: [llength $hold_ends] delay cells, $drc_count router violations"
+}
+
+write_db $out_dir/6_eco.odb
+set after_lines [slack_lines]
+puts [join $after_lines \n]
+report_checks -path_delay max -scenes $slow_corner -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/6_eco_setup.rpt
+report_checks -path_delay min -scenes $fast_corner -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/6_eco_hold.rpt
+
+write_report 6_eco.rpt [concat \
+  [lmap line $before_lines {string map {setup_ routed_setup_ hold_ routed_hold_} $line}] \
+  $after_lines \
+  [list \
+    [format "%-22s %d to %s" setup_swaps $swapped $fast_flavour] \
+    [format "%-22s %d to %s" hold_swaps $hold_swapped $hold_flavour] \
+    [format "%-22s %d" hold_cells [llength $hold_ends]] \
+    [format "%-22s %d" drc_violations $drc_count] \
+    [format "%-22s %d s" run_time [expr {[clock seconds] - $start}]]]]
