@@ -124,8 +124,12 @@ foreach path_end [find_timing_paths -path_delay min -scenes $fast_corner \
                     -group_path_count $eco_paths -endpoint_path_count 1 -slack_max 0] {
   lappend hold_ends [get_full_name [get_property $path_end endpoint]]
 }
-set drc_count 0
-if {[llength $hold_ends]} {
+# markers that the detailed route left, which another pass can clear
+set file [open $reports/6_route.rpt]
+regexp {drc_violations\s+([0-9]+)} [read $file] -> route_markers
+close $file
+set drc_count $route_markers
+if {[llength $hold_ends] || $route_markers > 0} {
   free_hold_cells
   global_route -start_incremental
   set locked {}
@@ -135,15 +139,24 @@ if {[llength $hold_ends]} {
       lappend locked $inst
     }
   }
+  # Legalization must be set up before a buffer is inserted, or the
+  # insertion crashes in the placer, and the insertion wants estimated
+  # parasitics rather than extracted ones (EST-0104).
+  detailed_placement
+  estimate_parasitics -placement
   set touched {}
   set index 0
   foreach name $hold_ends {
     set pin [get_pins $name]
-    set net [get_nets -of_objects $pin]
-    lassign [pin_centre [$block findITerm $name]] x y
-    insert_buffer -buffer_cell $hold_cell -net $net -load_pins $pin -location [list $x $y] \
-      -buffer_name eco_hold_$index -net_name eco_hold_$index
-    lappend touched [get_full_name $net] eco_hold_$index
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [pin_centre $iterm] x y
+      }
+    }
+    insert_buffer -buffer_cell $hold_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list $x $y] -buffer_name eco_hold_$index -net_name eco_hold_$index
+    lappend touched [$net getName] [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
     incr index
   }
   detailed_placement
@@ -159,7 +172,7 @@ if {[llength $hold_ends]} {
   global_route -end_incremental {*}$congestion_args($level)
   detailed_route -output_drc $reports/6_eco_drc.rpt {*}$droute_args($level)
   set drc_count [drt::detailed_route_num_drvs]
-  puts "eco: [llength $hold_ends] delay cells, $drc_count router violations"
+  puts "eco: [llength $hold_ends] delay cells, $route_markers router violations before and $drc_count after"
 }
 
 write_db $out_dir/6_eco.odb
@@ -177,5 +190,5 @@ write_report 6_eco.rpt [concat \
     [format "%-22s %d to %s" setup_swaps $swapped $fast_flavour] \
     [format "%-22s %d to %s" hold_swaps $hold_swapped $hold_flavour] \
     [format "%-22s %d" hold_cells [llength $hold_ends]] \
-    [format "%-22s %d" drc_violations $drc_count] \
+    [format "%-22s %d before, %d after" drc_violations $route_markers $drc_count] \
     [format "%-22s %d s" run_time [expr {[clock seconds] - $start}]]]]
