@@ -77,12 +77,20 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
 
 # Slow the cells of failing hold paths, the launching register included, to
 # the slowest flavour. Most of these paths end on an SRAM input, whose hold
-# time is about 50 ps at every corner.
+# time is about 50 ps at every corner, so they can miss at the slow corner
+# too.
+proc hold_misses {} {
+  set path_ends {}
+  foreach corner [list $::slow_corner $::fast_corner] {
+    lappend path_ends {*}[find_timing_paths -path_delay min -scenes $corner \
+      -group_path_count $::eco_paths -endpoint_path_count 1 -slack_max 0]
+  }
+  return $path_ends
+}
 set hold_swapped 0
 for {set pass 1} {$pass <= $eco_passes} {incr pass} {
   set candidates {}
-  foreach path_end [find_timing_paths -path_delay min -scenes $fast_corner \
-                      -group_path_count $eco_paths -endpoint_path_count 1 -slack_max 0] {
+  foreach path_end [hold_misses] {
     set start_pin [get_full_name [get_property $path_end startpoint]]
     foreach pin [[$path_end path] pins] {
       set name [get_full_name [$pin instance]]
@@ -109,8 +117,11 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     incr pass_swaps
   }
   incr hold_swapped $pass_swaps
-  lassign [corner_slack $fast_corner min] worst total
-  puts [format "eco hold pass %d: %d cells to %s, hold %.1f ps, TNS %.1f ps" $pass $pass_swaps $hold_flavour $worst $total]
+  lassign [corner_slack $slow_corner min] slow_worst slow_total
+  lassign [corner_slack $fast_corner min] fast_worst fast_total
+  set worst [expr {min($slow_worst, $fast_worst)}]
+  puts [format "eco hold pass %d: %d cells to %s, hold %.1f ps at %s and %.1f ps at %s" \
+    $pass $pass_swaps $hold_flavour $slow_worst $slow_corner $fast_worst $fast_corner]
   if {$pass_swaps == 0 || $worst >= 0} {
     break
   }
@@ -120,10 +131,10 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
 # route again the nets whose pins changed. Cells already placed are locked
 # around legalization so that only the new cells move.
 set hold_ends {}
-foreach path_end [find_timing_paths -path_delay min -scenes $fast_corner \
-                    -group_path_count $eco_paths -endpoint_path_count 1 -slack_max 0] {
+foreach path_end [hold_misses] {
   lappend hold_ends [get_full_name [get_property $path_end endpoint]]
 }
+set hold_ends [lsort -unique $hold_ends]
 # markers that the detailed route left, which another pass can clear
 set file [open $reports/6_route.rpt]
 regexp {drc_violations\s+([0-9]+)} [read $file] -> route_markers
@@ -180,7 +191,7 @@ set after_lines [slack_lines]
 puts [join $after_lines \n]
 report_checks -path_delay max -scenes $slow_corner -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $reports/6_eco_setup.rpt
-report_checks -path_delay min -scenes $fast_corner -group_path_count 5 -format full_clock_expanded \
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $reports/6_eco_hold.rpt
 
 write_report 6_eco.rpt [concat \

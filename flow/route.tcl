@@ -27,6 +27,7 @@ foreach {layers adjustment} $layer_adjustments($level) {
 # detailed routing after ten rounds and reports what is left, as fifty
 # rounds once ran past an hour.
 if {![info exists ::env(FROM_GROUTE)]} {
+  file delete $reports/6_congestion.rpt
   global_route -congestion_iterations $congestion_rounds($level) {*}$congestion_args($level) \
     -congestion_report_file $reports/6_congestion.rpt -verbose
   write_db $out_dir/6_1_groute.odb
