@@ -80,26 +80,34 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
 # time is about 50 ps at every corner, so they can miss at the slow corner
 # too.
 proc hold_misses {} {
-  set path_ends {}
+  set misses {}
   foreach corner [list $::slow_corner $::fast_corner] {
-    lappend path_ends {*}[find_timing_paths -path_delay min -scenes $corner \
-      -group_path_count $::eco_paths -endpoint_path_count 1 -slack_max 0]
+    # read each path before the next search, which frees its path ends
+    foreach path_end [find_timing_paths -path_delay min -scenes $corner \
+                        -group_path_count $::eco_paths -endpoint_path_count 1 -slack_max 0] {
+      set start_pin [get_full_name [get_property $path_end startpoint]]
+      set names {}
+      foreach pin [[$path_end path] pins] {
+        set name [get_full_name [$pin instance]]
+        if {$name ne ""} {
+          lappend names $name
+        }
+        if {[get_full_name $pin] eq $start_pin} {
+          break
+        }
+      }
+      lappend misses [list [get_full_name [get_property $path_end endpoint]] $names]
+    }
   }
-  return $path_ends
+  return $misses
 }
+
 set hold_swapped 0
 for {set pass 1} {$pass <= $eco_passes} {incr pass} {
   set candidates {}
-  foreach path_end [hold_misses] {
-    set start_pin [get_full_name [get_property $path_end startpoint]]
-    foreach pin [[$path_end path] pins] {
-      set name [get_full_name [$pin instance]]
-      if {$name ne ""} {
-        dict set candidates $name 1
-      }
-      if {[get_full_name $pin] eq $start_pin} {
-        break
-      }
+  foreach miss [hold_misses] {
+    foreach name [lindex $miss 1] {
+      dict set candidates $name 1
     }
   }
   set pass_swaps 0
@@ -131,8 +139,8 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
 # route again the nets whose pins changed. Cells already placed are locked
 # around legalization so that only the new cells move.
 set hold_ends {}
-foreach path_end [hold_misses] {
-  lappend hold_ends [get_full_name [get_property $path_end endpoint]]
+foreach miss [hold_misses] {
+  lappend hold_ends [lindex $miss 0]
 }
 set hold_ends [lsort -unique $hold_ends]
 # markers that the detailed route left, which another pass can clear
