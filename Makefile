@@ -167,7 +167,8 @@ $(ENGINE)/6_route.odb: $(ENGINE)/5_cts.odb flow/route.tcl $(BACKEND) $(ENGINE_SD
 	LEVEL=sae_engine $(OPENROAD) flow/route.tcl 2>&1 | tee $(ENGINE)/logs/6_route.log
 
 $(ENGINE)/6_eco.odb: $(ENGINE)/6_route.odb flow/eco.tcl $(BACKEND) $(ENGINE_SDC)
-	LEVEL=sae_engine $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_eco.log
+	LEVEL=sae_engine STEP=extract $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_eco_extract.log
+	LEVEL=sae_engine STEP=repair $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_eco.log
 
 $(ENGINE)/6_final.gds: $(ENGINE)/6_eco.odb $(TILE)/6_final.gds flow/finish.tcl flow/layout_image.py $(BACKEND) $(ENGINE_SDC)
 	LEVEL=sae_engine $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ENGINE)/logs/6_final.log
