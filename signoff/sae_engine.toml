@@ -50,11 +50,52 @@ what = "unread_input"
 names = ["reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "reserved bits of the 32-bit registers are ignored on write; no writable field reaches bit 11"
 
+# Crossings between clk, cfg_clk and tck. A test mode bypasses the reset
+# synchronizers, so its resets have entries of their own, listed first.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n", "trst_n"]
+modes = ["capture"]
+reason = "in capture the tester holds every reset high, and test_mode takes each reset around its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+to = ["u_rst_sync.*", "u_cfg_rst_sync.*"]
+modes = ["func", "mbist"]
+reason = "each reset is asserted at once and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "the IEEE 1149.1 test reset is asynchronous to tck by the standard, and the TAP stays in Test-Logic-Reset while tms is high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.port_request_reg", "u_regs.file_ack_reg", "u_tap.tap_req_reg", "u_regs.tap_ack_reg"]
+reason = "request and acknowledge of the register port and of the TAP's link, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.port_write_reg", "u_regs.port_addr[*]_reg", "u_regs.port_wdata[*]_reg", "u_tap.tap_start_reg"]
+reason = "command, address and data are held from the request until its acknowledge, and the clk side takes them in the cycle that the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.file_rdata[*]_reg", "u_regs.tap_snapshot[*]_reg"]
+reason = "read data and the TAP's status snapshot are held from the acknowledge until the next request, and the other side takes them when the synchronized acknowledge arrives"
+
+[[crossing]]
+scheme = "static"
+from = ["u_regs.reg_rdata[*]_reg"]
+to = ["scan_lockup_*"]
+reason = "a lockup latch on a scan chain passes data on only while scan_en shifts the chain"
+
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after synthesis"
+reason = "scan flops are swapped in and stitched after synthesis; the chains drive the tiles' scan inputs, which the tiles ignore while scan_en is low"
 
 # driver and load of every port
 [[timing.port]]
