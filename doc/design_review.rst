@@ -94,7 +94,9 @@ lock,design,bench``) on the RTL of the commit that the README names.
        ``capture`` the SDC times the held register port against ``clk``,
        with its reason.
      - ``signoff run`` in ``capture`` at both corners
-     - tile: passed in every mode (run 06); engine: see run 07
+     - tile: passed in every mode (run 06); engine: hold misses in shift
+       and capture on the register port's inputs, 354.8 ps at SS, as the
+       cfg_clk flops take clk after the root's delay chain (run 08)
    * - R8
      - medium
      - March C- with solid and checkerboard backgrounds leaves intra-word
@@ -106,7 +108,7 @@ lock,design,bench``) on the RTL of the commit that the README names.
        the final netlists
      - bench passed; ``scripts/mbist_sim`` passed on the synthesized and a
        placed engine netlist and failed as it should with a planted fault;
-       on the final netlists see run 07
+       passed on the final netlists, every bank passing (run 08)
    * - R9
      - medium
      - A synchronous reset behind a closed entry clock gate never reaches the
@@ -130,8 +132,9 @@ lock,design,bench``) on the RTL of the commit that the README names.
        the SRAM columns, sources on the M9 straps under each bump's pad, drop
        estimated at floorplan.
      - IR estimate at floorplan; ``signoff run`` (ir) at both levels
-     - tile: sign-off's drop 0.12% on the workload (run 06); engine: see
-       run 07
+     - tile: sign-off's drop 0.12% on the workload (run 06); engine: VDD
+       passes, VSS 4.19% at the clock root's delay buffers in a channel
+       between tiles (run 08)
    * - R12
      - medium
      - A clock pin at the bottom edge gives no margin under 595 ps with 300
@@ -141,15 +144,17 @@ lock,design,bench``) on the RTL of the commit that the README names.
        the slow corner (about 280 ps to the tile pins and 150 to 195 ps in
        the tile).
      - insertion and skew script at every corner; ``signoff run`` (clocks)
-     - tree built with a branch for each tile (run 05): 504 ps of
-       insertion and about 100 ps of skew after repair, estimated from
-       placement; tile clocks check passed (run 06)
+     - tree built with a branch for each tile (run 05); routed, flat
+       timing reads 390.5 to 488.7 ps and 98.2 ps of skew over every flop
+       and SRAM at SS, and sign-off's latency and skew items pass; its slew
+       items fail (run 08); tile clocks check passed (run 06)
    * - R13
      - medium
      - Tiles on the die edge leave no rows for the port buffers.
      - 5 um channels on every die edge with a row of port buffers.
      - ``signoff run`` (electrical) at the engine; floorplan check
-     - early check passed; electrical not run
+     - early check passed; electrical fails on 232 long top-level wires
+       at SS, none of them at a port buffer (run 08)
    * - R14
      - high
      - Registering ``drn_ready`` before use means the tile cannot know in

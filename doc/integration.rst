@@ -10,7 +10,10 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views of both levels into
-``build/handoff/``, with a ``MANIFEST.sha256`` of every file.
+``build/handoff/``, with a ``MANIFEST.sha256`` of every file. The tile's
+views come from its signed-off layout. The engine's come from a routed
+layout that is not signed off yet; its open items, among them hold in the
+test modes at the register port and the VSS drop, are listed in the README.
 
 .. list-table::
    :header-rows: 1

@@ -117,3 +117,12 @@ are given once the stage that measures them has run.
      - 169 gcells
      - 30,535 router markers after the first round, 8,401 after the second
      - 7,792 um2 of cells, 65,595 instances
+   * - `08 <08_engine_closure.rst>`_
+     - sae_engine
+     - global route with new adjustments, detailed route, timing ECO, GDS, whole ``signoff run`` (``SIGNOFF FAIL``)
+     - +17.4 after the ECO (-206.2 before it)
+     - 0
+     - +0.3 ps at FF after the ECO; -354.8 ps in shift and capture at sign-off
+     - 0 gcells
+     - 19 router markers
+     - 7,792 um2 of cells, 65,595 instances, 9.5% SLVT

@@ -10,11 +10,11 @@ scratchpad held in flops and drains the sums. It is built in ASAP7 at
 spine (`sae_engine`) with the 16 banks, the crossbar, the pass sequencer, a
 register port, MBIST and an IEEE 1149.1 TAP.
 
-![sae_engine after placement](runs/img/sae_engine_place.png)
+![sae_engine routed](runs/img/sae_engine_final.png)
 
-The engine after placement: tiles (blue) in two columns, the SRAM banks
-(orange) beside their lanes' tiles, and the spine's logic between them. The
-routed tile is pictured in [run 06](runs/06_tile_signoff.rst).
+The routed engine: tiles in two columns, the SRAM banks beside their lanes'
+tiles, and the crossbar's wiring in the spine between them. The routed tile
+is pictured in [run 06](runs/06_tile_signoff.rst).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the scan chains in
@@ -32,15 +32,18 @@ needs its reason from a report, a review or a failing test.
 The tile is signed off: `signoff run signoff/sae_tile.toml` gave
 `SIGNOFF PASS sae_tile` on its GDS, in every mode at the slow, typical and
 fast corners ([run 06](runs/06_tile_signoff.rst)). The engine is not signed
-off. Its clock tree is built, with a buffered branch to
-each tile ([run 05](runs/05_engine_clock_tree.rst)), but its route is not
-finished: global routing left 169 gcells over capacity, global-route
-parasitics show the crossbar's allocator paths 213 ps short at the slow
-corner, and the detailed route left 30,535 markers after its first round
-and 8,401 after its second
-([run 07](runs/07_engine_route.rst)). The engine has no GDS yet, and its
-whole sign-off run, the flat timing across both levels, and the shift and
-MBIST simulations on its final netlist have not been run.
+off. It is routed, has its GDS and has had its first whole sign-off run
+([run 08](runs/08_engine_closure.rst)), which ended `SIGNOFF FAIL`: setup
+passes in every mode and corner after a threshold-swap ECO, but hold
+misses in shift and capture on the register port's inputs, 232 signal pins
+break the slew limit, the VSS drop is 4.19% against a 1.9% share, seven
+shorts remain where the router left 19 markers, and the gate simulations
+stop on tile assertions that fire before reset reaches the tiles. The
+crossing and netlist checks that failed in that run for want of entries in
+the configuration pass with them. On the final netlists the shift
+simulation passes through all 32 chains and MBIST through the TAP reports
+every bank passing; flat timing misses hold by 5.8 ps at FF and finds
+208 ps of slew on the clock tree.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -52,18 +55,22 @@ MBIST simulations on its final netlist have not been run.
 | Top instances | estimate 18,000, size check 54,000 | 39,820 synthesized | engine synthesis | over the estimate |
 | Tile shape and utilization | 1.6:1, 58% | 1.59:1, 57.3% placed, 65.8% after 3,453 hold cells | [run 03](runs/03_placement.rst), run 06 | met at placement |
 | Top channels | at most 10 um | 8.0 um widest | floorplan check | met |
-| SLVT share | at most 35% a level | tile 2.6% (743 of 28,906 cells) | `scripts/slvt_share.py`, run 06 | tile met |
-| Scan chains | 32, within 2% | 1,525 to 1,526 flops, 34 lockup latches; tile chains shift on the final netlist | `scripts/chain_lengths.py`, `scripts/shift_sim` | met |
+| SLVT share | at most 35% a level | tile 2.6% (743 of 28,906 cells); engine 9.5% (4,669 of 49,076) after the ECO | `scripts/slvt_share.py`, runs 06 and 08 | met |
+| Scan chains | 32, within 2% | 1,525 to 1,526 flops, 34 lockup latches; all 32 chains shift on the final netlists | `scripts/chain_lengths.py`, `scripts/shift_sim`, run 08 | met |
 | Tile setup and hold, every mode, SS, TT and FF | no negative slack | +44.6 ps setup at SS, +4.7 ps hold at FF | [run 06](runs/06_tile_signoff.rst) | met |
 | Tile clock tree | inside the engine's 595 ps and 100 ps | 211.1 ps insertion, 26.7 ps skew, 38.9 ps clock-pin slew | run 06 | met |
 | Tile power and static IR drop | 0.5% share | 4.47 mW on the accumulate pass, 0.12% | run 06 | met |
 | Tile DRC, LVS, routing | clean | 0 markers, LVS passed, 0 router violations | run 06 | met |
-| Engine clock insertion and skew, SS | 595 ps, 100 ps over every flop and SRAM | 504.0 ps; 100.4 ps over the engine's flops, tile flops 425.6 to 472.4 ps (placement parasitics) | [run 07](runs/07_engine_route.rst) | open: routed figures not measured |
-| Engine setup, every mode and corner | no negative slack | +1.7 ps after the clock tree; -213 ps at SS with global-route parasitics on the crossbar's allocator paths | run 07 | open |
-| Engine routing, DRC, LVS | clean | 169 gcells over capacity after global route, 30,535 router markers after the first detailed round, 8,401 after the second | run 07 | open |
-| Static IR drop, engine | 1.9% share | estimate 2.22% at placement from a default activity; sign-off not run | [run 03](runs/03_placement.rst) | open |
-| Engine sign-off in every mode | `SIGNOFF PASS` | not run | | open |
-| Flat timing, shift simulation of 32 chains, MBIST through the TAP on the final netlists | pass | not run: the engine has no final netlist yet; MBIST through the TAP passed on the synthesized and a placed engine netlist | `scripts/mbist_sim` | open |
+| Engine clock insertion and skew, SS | 595 ps, 100 ps over every flop and SRAM | sign-off's latency and skew items pass; flat: 390.5 to 488.7 ps, 98.2 ps over 48,803 flops and SRAMs; the flow's own figure over the engine's flops 106.5 ps | `scripts/flat_timing`, [run 08](runs/08_engine_closure.rst) | met |
+| Engine setup, every mode and corner | no negative slack | every setup item passes at sign-off; +17.4 ps at SS after the ECO (-206.2 ps before it) | run 08 | met |
+| Engine hold, every mode and corner | no negative slack | func and mbist pass at sign-off; -354.8 ps at SS in shift and capture on the register port's inputs; flat timing -5.8 ps at FF on tile-to-bank paths | run 08 | open |
+| Engine clock-tree slew | 60 ps | 75.2 ps at TT on 84 clock pins at sign-off; 208.2 ps at one leaf buffer's input in flat timing | run 08 | open |
+| Engine signal slew | 320 ps | 232 pins over at SS, worst 493 ps | run 08 | open |
+| Engine routing, DRC, LVS | clean | no global-route overflow, 19 router markers after ten rounds, 7 shorts in LVS; sign-off's DRC passes (its deck ran on 212 of the die's 1,058 windows) | run 08 | open |
+| Static IR drop, engine | 1.9% share | VDD passes; VSS 4.19% at the clock root's delay buffers in a channel | run 08 | open |
+| Engine sign-off in every mode | `SIGNOFF PASS` | `SIGNOFF FAIL` on the first whole run | run 08 | open |
+| Shift simulation of 32 chains, MBIST through the TAP, four-state check on the final netlists | pass | shift 32 chains passed (1,041 s), MBIST 16 banks passed (413 s), no control output unknown (141 s) | `scripts/shift_sim`, `scripts/mbist_sim`, `scripts/xcheck`, run 08 | met |
+| Flat timing across both levels | pass | hold and clock slew miss as above | `scripts/flat_timing`, run 08 | open |
 
 Open items stand in [signoff/pending](signoff/pending). The SRAM's timing
 view is typical-only (derated by 10% in the constraints), so every timing
