@@ -234,7 +234,10 @@ Sign-off
 final database and the routed tile's views. A first start was stopped
 after two minutes when ``structure`` listed the 34 scan lockup latches and
 the register port's reserved bits, which the configuration now allows.
-The whole run then ended ``SIGNOFF FAIL``:
+The whole run took 81 minutes and ended ``SIGNOFF FAIL`` (19 checks passed)::
+
+    SIGNOFF FAIL sae_engine (not signed off): 19 passed; failed: gatesim, equiv, rtl, crossings, routing, ir, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +247,7 @@ The whole run then ended ``SIGNOFF FAIL``:
      - Cause
    * - lock, size, design, structure, bench, coverage, mutants, grid,
        placement, parasitics, corners, power, macros, constrained,
-       exceptions, sdc, drc
+       exceptions, sdc, drc, levels, goals
      - passed
      - DRC ran on 212 of the die's 1,058 windows, as the command samples
    * - slack
@@ -265,9 +268,11 @@ The whole run then ended ``SIGNOFF FAIL``:
      - 26.4 mV at the clock root's delay buffers in the channel between
        ``u_tile_1`` and ``u_tile_2``, whose rails reach the grid only at the
        spine
-   * - lvs
-     - 7 shorts
-     - the 19 markers that the detailed route left
+   * - routing, lvs
+     - 19 markers, 8 of them shorts; 7 shorts in LVS
+     - the 19 markers that the detailed route left in the crossbar's
+       middle (x 110 to 126 um, y 218 to 248 um), 10 of them M3 spacing,
+       mostly to the grid
    * - gatesim
      - 0 of 24
      - assertions in the tile's RTL (``bucket_ptr``, ``acc``,

@@ -36,8 +36,8 @@ off. It is routed, has its GDS and has had its first whole sign-off run
 ([run 08](runs/08_engine_closure.rst)), which ended `SIGNOFF FAIL`: setup
 passes in every mode and corner after a threshold-swap ECO, but hold
 misses in shift and capture on the register port's inputs, 232 signal pins
-break the slew limit, the VSS drop is 4.19% against a 1.9% share, seven
-shorts remain where the router left 19 markers, and the gate simulations
+break the slew limit, the VSS drop is 4.19% against a 1.9% share, the
+router's last 19 markers stand (8 of them shorts), and the gate simulations
 stop on tile assertions that fire before reset reaches the tiles. The
 crossing and netlist checks that failed in that run for want of entries in
 the configuration pass with them. On the final netlists the shift
@@ -66,7 +66,7 @@ every bank passing; flat timing misses hold by 5.8 ps at FF and finds
 | Engine hold, every mode and corner | no negative slack | func and mbist pass at sign-off; -354.8 ps at SS in shift and capture on the register port's inputs; flat timing -5.8 ps at FF on tile-to-bank paths | run 08 | open |
 | Engine clock-tree slew | 60 ps | 75.2 ps at TT on 84 clock pins at sign-off; 208.2 ps at one leaf buffer's input in flat timing | run 08 | open |
 | Engine signal slew | 320 ps | 232 pins over at SS, worst 493 ps | run 08 | open |
-| Engine routing, DRC, LVS | clean | no global-route overflow, 19 router markers after ten rounds, 7 shorts in LVS; sign-off's DRC passes (its deck ran on 212 of the die's 1,058 windows) | run 08 | open |
+| Engine routing, DRC, LVS | clean | no global-route overflow; 19 router markers after ten rounds, in the crossbar's middle, which sign-off's routing check counts too (8 shorts); 7 shorts in LVS; sign-off's DRC passes (its deck ran on 212 of the die's 1,058 windows) | run 08 | open |
 | Static IR drop, engine | 1.9% share | VDD passes; VSS 4.19% at the clock root's delay buffers in a channel | run 08 | open |
 | Engine sign-off in every mode | `SIGNOFF PASS` | `SIGNOFF FAIL` on the first whole run | run 08 | open |
 | Shift simulation of 32 chains, MBIST through the TAP, four-state check on the final netlists | pass | shift 32 chains passed (1,041 s), MBIST 16 banks passed (413 s), no control output unknown (141 s) | `scripts/shift_sim`, `scripts/mbist_sim`, `scripts/xcheck`, run 08 | met |
