@@ -3,9 +3,9 @@ Engine route and timing ECO
 
 Run 07 left the engine with 169 gcells over capacity after global route and
 the crossbar's allocator paths 213 ps short at the slow corner with
-global-route parasitics. Three changes were tried from the clock-tree
-database of run 07 and judged at global route before the engine was routed
-again. Each trial ran beside the detailed route at two or three threads.
+global-route parasitics. Three changes were tried and judged at placement
+or global route before the engine was routed again, each at two or three
+threads beside the other runs.
 
 Global-route capacity
 ---------------------
@@ -170,9 +170,9 @@ read worse than at global route::
 
 The failing setup paths are the crossbar's allocation paths, some 25 gates
 from a read issuer's grant register through the allocator and the 16-way
-record select to a crossbar output register. The hold misses end on SRAM
-inputs, whose hold time is about 50 ps at every corner, and on two bank
-port registers.
+record select to a crossbar output register. At global route the hold
+misses ended on SRAM inputs, whose hold time is about 50 ps at every
+corner, and on bank port registers.
 
 Repair by buffering and sizing is out of reach at this size (see above), so
 the ECO stage (``flow/eco.tcl``, ``make engine-eco``) changes only
@@ -193,6 +193,11 @@ this one, each fixed in the script:
   drops the router's patches, so the stage now extracts in a session of
   its own and routes again only for inserted delay cells. The 19 markers
   stay.
+
+The delay-cell step was tried on the global-route database: the insertion
+crashed in the placer until detailed placement had run in the session, and
+stopped on EST-0104 with extracted parasitics, so it now works on
+estimated ones.
 
 ::
 

@@ -112,7 +112,7 @@ Every result is rebuilt from committed files under `build/`, which is
 not committed. Stages write their checkpoints to `build/<level>/` and their
 reports to `build/<level>/reports/`. `THREADS` sets the thread count of every
 tool (4 by default); runs repeat exactly at a fixed count. The tile's detailed
-route needs about 12 GB of memory and the engine's more: keep large
+route needs about 12 GB of memory and the engine's about 31 GB: keep large
 simulation builds off the machine while they run.
 
 The test command runs the sign-off command's lock, design, bench, coverage
