@@ -75,7 +75,19 @@ module drn_out
   assign drn_valid = out_valid_q;
   assign drn_data = out_data_q;
 
+`ifndef SYNTHESIS
+  // Start the checks at the first reset. The tile's reset is registered at
+  // the top, so from a random power-up state the lanes run some cycles
+  // before it arrives.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check pushes find room
-  assert property (@(posedge clk) disable iff (!rst_n) !push || room_q);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !push || room_q);
+`endif
 
 endmodule

@@ -114,7 +114,19 @@ module upd_in
     end
   end
 
+`ifndef SYNTHESIS
+  // Start the checks at the first reset. The tile's reset is registered at
+  // the top, so from a random power-up state the lanes run some cycles
+  // before it arrives.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the buffer never overflows
-  assert property (@(posedge clk) disable iff (!rst_n) !push || (fill_q != 2'd2));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !push || (fill_q != 2'd2));
+`endif
 
 endmodule
