@@ -27,7 +27,9 @@ $(TILE)/5_cts.odb: private override THREADS = 10
 $(TILE)/6_route.odb $(TILE)/6_final.gds: private override THREADS = 8
 $(ENGINE)/2_floorplan.odb $(ENGINE)/3_pdn.odb $(ENGINE)/4_1_gpl.odb $(ENGINE)/4_2_stitch.odb: private override THREADS = 8
 $(ENGINE)/4_place.odb $(ENGINE)/5_cts.odb: private override THREADS = 8
-$(ENGINE)/6_route.odb $(ENGINE)/6_eco.odb $(ENGINE)/6_final.gds: private override THREADS = 12
+$(ENGINE)/6_route.odb $(ENGINE)/6_eco_cells.odb $(ENGINE)/6_eco_routed.odb $(ENGINE)/6_eco.odb $(ENGINE)/6_final.gds: private override THREADS = 12
+$(ENGINE)/6_route.spef $(ENGINE)/6_eco_routed.spef: private override THREADS = 8
+$(ENGINE)/reports/6_eco_hold_shift.txt $(ENGINE)/reports/6_eco_hold_capture.txt: private override THREADS = 2
 
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 TILE_RTL := $(call rtl_files,designs/sae_tile.json)
@@ -177,9 +179,29 @@ $(ENGINE)/5_cts.odb: $(ENGINE)/4_place.odb $(TILE_LIBS) flow/cts.tcl $(BACKEND) 
 $(ENGINE)/6_route.odb: $(ENGINE)/5_cts.odb flow/route.tcl flow/congestion_image.py $(BACKEND) $(ENGINE_SDC)
 	LEVEL=sae_engine $(OPENROAD) flow/route.tcl 2>&1 | tee $(ENGINE)/logs/6_route.log
 
-$(ENGINE)/6_eco.odb: $(ENGINE)/6_route.odb flow/eco.tcl $(BACKEND) $(ENGINE_SDC)
-	LEVEL=sae_engine STEP=extract $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_eco_extract.log
-	LEVEL=sae_engine STEP=repair $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_eco.log
+# ECO: extract, list the scan modes' hold misses, put in cells and route
+# their nets, route the nets in the markers left, extract again, and swap
+# flavours on the final wires
+ECO_MODES := shift capture
+ECO_LISTS := $(foreach mode,$(ECO_MODES),$(ENGINE)/reports/6_eco_hold_$(mode).txt)
+
+$(ENGINE)/6_route.spef: $(ENGINE)/6_route.odb flow/eco.tcl $(BACKEND)
+	LEVEL=sae_engine STEP=extract ECO_DB=6_route $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_eco_extract.log
+
+$(ENGINE)/reports/6_eco_hold_%.txt: $(ENGINE)/6_route.spef constraints/sae_engine/%.sdc flow/eco.tcl $(BACKEND)
+	LEVEL=sae_engine STEP=test_hold MODE=$* $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_eco_hold_$*.log
+
+$(ENGINE)/6_eco_cells.odb: $(ENGINE)/6_route.spef $(ECO_LISTS) flow/eco.tcl $(BACKEND) $(ENGINE_SDC)
+	LEVEL=sae_engine STEP=cells $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_eco_cells.log
+
+$(ENGINE)/6_eco_routed.odb: $(ENGINE)/6_eco_cells.odb
+	LEVEL=sae_engine STEP=markers $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_eco_markers.log
+
+$(ENGINE)/6_eco_routed.spef: $(ENGINE)/6_eco_routed.odb
+	LEVEL=sae_engine STEP=extract ECO_DB=6_eco_routed $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_eco_routed_extract.log
+
+$(ENGINE)/6_eco.odb: $(ENGINE)/6_eco_routed.spef flow/eco.tcl $(BACKEND) $(ENGINE_SDC)
+	LEVEL=sae_engine STEP=swaps $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_eco.log
 
 $(ENGINE)/6_final.gds: $(ENGINE)/6_eco.odb $(TILE)/6_final.gds flow/finish.tcl flow/layout_image.py $(BACKEND) $(ENGINE_SDC)
 	LEVEL=sae_engine $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ENGINE)/logs/6_final.log
@@ -286,9 +308,21 @@ $(ENGINE)/views/sae_engine.lef: $(ENGINE)/views/sae_engine_SS.lib
 HANDOFF := build/handoff
 MODES := func shift capture mbist
 
+# constraints written from the final database, one session a level, mode
+# and corner, so that make -j runs them side by side
+define handoff_sdc
+$(HANDOFF)/$(1)/sdc/$(2)_$(3).sdc: build/$(1)/6_final.gds scripts/handoff_sdc.tcl constraints/$(1)/$(2).sdc $$(TILE_LIBS)
+	@mkdir -p $$(@D) build/handoff_logs
+	LEVEL=$(1) MODE=$(2) CORNER=$(3) OUT=$$@ $$(OPENROAD) scripts/handoff_sdc.tcl 2>&1 | tee build/handoff_logs/sdc_$(1)_$(2)_$(3).log
+endef
+HANDOFF_SDCS :=
+$(foreach level,sae_tile sae_engine,$(foreach mode,$(MODES),$(foreach corner,SS TT FF,\
+  $(eval $(call handoff_sdc,$(level),$(mode),$(corner)))\
+  $(eval HANDOFF_SDCS += $(HANDOFF)/$(level)/sdc/$(mode)_$(corner).sdc))))
+$(HANDOFF_SDCS): private override THREADS = 2
+
 .PHONY: handoff
-handoff: $(TILE_VIEWS) $(ENGINE_VIEWS) $(CHAIN_DEFS) kit
-	rm -rf $(HANDOFF)
+handoff: $(TILE_VIEWS) $(ENGINE_VIEWS) $(CHAIN_DEFS) $(HANDOFF_SDCS) kit
 	for level in sae_tile sae_engine; do \
 	  mkdir -p $(HANDOFF)/$$level/sdc; \
 	  cp build/$$level/6_final.gds build/$$level/6_final.v build/$$level/6_final.spef $(HANDOFF)/$$level/; \
@@ -296,16 +330,8 @@ handoff: $(TILE_VIEWS) $(ENGINE_VIEWS) $(CHAIN_DEFS) kit
 	  cp build/$$level/scan_chains.def $(HANDOFF)/$$level/; \
 	  for mode in $(MODES); do cp constraints/$$level/$$mode.sdc $(HANDOFF)/$$level/sdc/; done; \
 	done
-	mkdir -p build/handoff_logs
-	for level in sae_tile sae_engine; do \
-	  for corner in SS TT FF; do \
-	    for mode in $(MODES); do \
-	      LEVEL=$$level MODE=$$mode CORNER=$$corner OUT=$(HANDOFF)/$$level/sdc/$${mode}_$$corner.sdc \
-	        $(OPENROAD) scripts/handoff_sdc.tcl 2>&1 | tee build/handoff_logs/sdc_$${level}_$${mode}_$$corner.log || exit 1; \
-	    done; \
-	  done; \
-	done
 	cp doc/interface.rst doc/scan.rst doc/test_guide.rst $(HANDOFF)/
+	rm -f $(HANDOFF)/MANIFEST.sha256
 	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
 	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST.sha256) files in $(HANDOFF)"
 

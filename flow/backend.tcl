@@ -37,12 +37,21 @@ set droute_args(sae_engine) {-droute_end_iter 10}
 set eco_levels {sae_engine}
 set hold_flavour R
 set hold_cell HB2xp67_ASAP7_75t_R
+# delay in ps that one hold cell adds at the fast corner (18 to 20 ps in the
+# kit's tables at light load)
+set hold_step 16
 set eco_passes 6
 # Hold is repaired to this slack in ps. The tile's views hold its late
 # arcs, which the engine also takes as early ones, and flat timing read
 # tile-to-bank hold 8.7 to 11.8 ps worse than the views at the fast corner
 # on run 08's layout.
-set eco_hold_margin 12
+set eco_hold_margin 15
+# The ECO routes only the nets that it touches, with all other wires held.
+# On run 09's route its markers stopped falling after the fourth round.
+set eco_droute_args {-droute_end_iter 10}
+# slew in ps at a clock buffer's load above which the buffer moves to its
+# loads' centre, 5 ps inside the kit's clock limit
+set eco_clock_slew 55
 # buffer for a net whose driver has no larger size, in the fastest flavour
 # as it lands on timed paths
 set slew_buffer BUFx4f_ASAP7_75t_SL

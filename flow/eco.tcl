@@ -3,88 +3,120 @@
 source flow/common.tcl
 source flow/backend.tcl
 
-read_db $out_dir/6_route.odb
+set step $::env(STEP)
 
 # Extract the routed wires in a session of their own, one rule set for both
 # corners. Extraction drops the router's patches, and a detailed route after
 # it in the same session started from about a million markers.
-if {$::env(STEP) eq "extract"} {
+if {$step eq "extract"} {
+  set name $::env(ECO_DB)
+  read_db $out_dir/$name.odb
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-  write_spef $out_dir/6_eco_input.spef
+  write_spef $out_dir/$name.spef
   file delete $level.totCap
   exit
 }
 
-read_corners
-set_wires
-set start [clock seconds]
-set block [ord::get_db_block]
-foreach corner [list $slow_corner $fast_corner] {
-  read_spef -corner $corner $out_dir/6_eco_input.spef
+# Read a routed database with its extracted wires at both corners
+proc read_routed {name} {
+  read_db $::out_dir/$name.odb
+  read_corners
+  set_wires
+  foreach corner [list $::slow_corner $::fast_corner] {
+    read_spef -corner $corner $::out_dir/$name.spef
+  }
 }
-read_flow_constraints
-set before_lines [slack_lines]
-puts [join $before_lines \n]
+
+# Hold misses of the scan modes. The flow's constraints time the functional
+# mode, in which the register port's flops are on cfg_clk; in shift and
+# capture they run on clk through the clock mux, and their paths into the
+# clk domain need hold there. Each mode is read in a session of its own and
+# its misses are listed for the cells step.
+if {$step eq "test_hold"} {
+  set mode $::env(MODE)
+  read_routed 6_route
+  set ::clock_tree_built 1
+  read_checked_sdc constraints/$level/$mode.sdc
+  set_propagated_clock [all_clocks]
+  set ends {}
+  foreach corner [list $slow_corner $fast_corner] {
+    foreach path_end [find_timing_paths -path_delay min -scenes $corner \
+                        -group_path_count $eco_paths -endpoint_path_count 1 -slack_max $eco_hold_margin] {
+      set name [get_full_name [get_property $path_end endpoint]]
+      set slack [sta::time_sta_ui [$path_end slack]]
+      if {![dict exists $ends $name] || $slack < [dict get $ends $name]} {
+        dict set ends $name $slack
+      }
+    }
+  }
+  set file [open $reports/6_eco_hold_$mode.txt w]
+  dict for {name slack} $ends {
+    puts $file [format "%s %.1f" $name $slack]
+  }
+  close $file
+  puts "eco $mode: [dict size $ends] endpoints under $eco_hold_margin ps of hold"
+  exit
+}
 
 # Move the gates of failing setup paths to the fastest flavour. The flavours
 # share one layout apart from the implant, so the routed wires stay as they
 # are and only the GDS changes.
-set fast_flavour [lindex $flavours end]
-set slow_scene [sta::find_scene $slow_corner]
-set swapped 0
-for {set pass 1} {$pass <= $eco_passes} {incr pass} {
-  set candidates {}
-  foreach path_end [find_timing_paths -path_delay max -scenes $slow_corner \
-                      -group_path_count $eco_paths -endpoint_path_count 1 -slack_max 0] {
-    # the path's pins run from the endpoint back through the launch clock
-    set start_pin [get_full_name [get_property $path_end startpoint]]
-    foreach pin [[$path_end path] pins] {
-      if {[get_full_name $pin] eq $start_pin} {
-        break
-      }
-      set name [get_full_name [$pin instance]]
-      if {$name ne ""} {
-        dict set candidates $name 1
-      }
-    }
-  }
-  set pass_swaps 0
-  foreach name [dict keys $candidates] {
-    set inst [get_cells $name]
-    set master [get_property $inst ref_name]
-    if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem flavour] || $flavour eq $fast_flavour} {
-      continue
-    }
-    set target $stem$fast_flavour
-    set barred 0
-    foreach pattern $dont_use {
-      if {[string match $pattern $target]} {
-        set barred 1
+proc swap_setup {} {
+  set fast_flavour [lindex $::flavours end]
+  set swapped 0
+  for {set pass 1} {$pass <= $::eco_passes} {incr pass} {
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay max -scenes $::slow_corner \
+                        -group_path_count $::eco_paths -endpoint_path_count 1 -slack_max 0] {
+      # the path's pins run from the endpoint back through the launch clock
+      set start_pin [get_full_name [get_property $path_end startpoint]]
+      foreach pin [[$path_end path] pins] {
+        if {[get_full_name $pin] eq $start_pin} {
+          break
+        }
+        set name [get_full_name [$pin instance]]
+        if {$name ne ""} {
+          dict set candidates $name 1
+        }
       }
     }
-    if {$barred} {
-      continue
+    set pass_swaps 0
+    foreach name [dict keys $candidates] {
+      set inst [get_cells $name]
+      set master [get_property $inst ref_name]
+      if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem flavour] || $flavour eq $fast_flavour} {
+        continue
+      }
+      set target $stem$fast_flavour
+      set barred 0
+      foreach pattern $::dont_use {
+        if {[string match $pattern $target]} {
+          set barred 1
+        }
+      }
+      if {$barred} {
+        continue
+      }
+      set cell [get_lib_cells -quiet */$target]
+      if {![llength $cell]} {
+        continue
+      }
+      replace_cell $inst [lindex $cell 0]
+      incr pass_swaps
     }
-    set cell [get_lib_cells -quiet */$target]
-    if {![llength $cell]} {
-      continue
+    incr swapped $pass_swaps
+    lassign [corner_slack $::slow_corner max] worst total
+    puts [format "eco pass %d: %d cells to %s, setup %.1f ps, TNS %.1f ps" $pass $pass_swaps $fast_flavour $worst $total]
+    if {$pass_swaps == 0 || $worst >= 0} {
+      break
     }
-    replace_cell $inst [lindex $cell 0]
-    incr pass_swaps
   }
-  incr swapped $pass_swaps
-  lassign [corner_slack $slow_corner max] worst total
-  puts [format "eco pass %d: %d cells to %s, setup %.1f ps, TNS %.1f ps" $pass $pass_swaps $fast_flavour $worst $total]
-  if {$pass_swaps == 0 || $worst >= 0} {
-    break
-  }
+  return $swapped
 }
 
-# Slow the cells of failing hold paths, the launching register included, to
-# the slowest flavour. Most of these paths end on an SRAM input, whose hold
-# time is about 50 ps at every corner, so they can miss at the slow corner
-# too.
+# Failing hold paths at both corners, each as its endpoint and the
+# instances from the endpoint back to the launching register
 proc hold_misses {} {
   set misses {}
   foreach corner [list $::slow_corner $::fast_corner] {
@@ -102,64 +134,66 @@ proc hold_misses {} {
           break
         }
       }
-      lappend misses [list [get_full_name [get_property $path_end endpoint]] $names]
+      lappend misses [list [get_full_name [get_property $path_end endpoint]] $names \
+        [sta::time_sta_ui [$path_end slack]]]
     }
   }
   return $misses
 }
 
-set hold_swapped 0
-for {set pass 1} {$pass <= $eco_passes} {incr pass} {
-  set candidates {}
-  foreach miss [hold_misses] {
-    foreach name [lindex $miss 1] {
-      dict set candidates $name 1
+# Slow the cells of failing hold paths, the launching register included, to
+# the slowest flavour. Most of these paths end on an SRAM input, whose hold
+# time is about 50 ps at every corner, so they can miss at the slow corner
+# too.
+proc swap_hold {} {
+  set swapped 0
+  for {set pass 1} {$pass <= $::eco_passes} {incr pass} {
+    set candidates {}
+    foreach miss [hold_misses] {
+      foreach name [lindex $miss 1] {
+        dict set candidates $name 1
+      }
+    }
+    set pass_swaps 0
+    foreach name [dict keys $candidates] {
+      set inst [get_cells $name]
+      set master [get_property $inst ref_name]
+      if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem flavour] || $flavour eq $::hold_flavour} {
+        continue
+      }
+      set cell [get_lib_cells -quiet */$stem$::hold_flavour]
+      if {![llength $cell]} {
+        continue
+      }
+      replace_cell $inst [lindex $cell 0]
+      incr pass_swaps
+    }
+    incr swapped $pass_swaps
+    lassign [corner_slack $::slow_corner min] slow_worst slow_total
+    lassign [corner_slack $::fast_corner min] fast_worst fast_total
+    set worst [expr {min($slow_worst, $fast_worst)}]
+    puts [format "eco hold pass %d: %d cells to %s, hold %.1f ps at %s and %.1f ps at %s" \
+      $pass $pass_swaps $::hold_flavour $slow_worst $::slow_corner $fast_worst $::fast_corner]
+    if {$pass_swaps == 0 || $worst >= $::eco_hold_margin} {
+      break
     }
   }
-  set pass_swaps 0
-  foreach name [dict keys $candidates] {
-    set inst [get_cells $name]
-    set master [get_property $inst ref_name]
-    if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem flavour] || $flavour eq $hold_flavour} {
-      continue
-    }
-    set cell [get_lib_cells -quiet */$stem$hold_flavour]
-    if {![llength $cell]} {
-      continue
-    }
-    replace_cell $inst [lindex $cell 0]
-    incr pass_swaps
-  }
-  incr hold_swapped $pass_swaps
-  lassign [corner_slack $slow_corner min] slow_worst slow_total
-  lassign [corner_slack $fast_corner min] fast_worst fast_total
-  set worst [expr {min($slow_worst, $fast_worst)}]
-  puts [format "eco hold pass %d: %d cells to %s, hold %.1f ps at %s and %.1f ps at %s" \
-    $pass $pass_swaps $hold_flavour $slow_worst $slow_corner $fast_worst $fast_corner]
-  if {$pass_swaps == 0 || $worst >= $eco_hold_margin} {
-    break
-  }
+  return $swapped
 }
 
-# Upsize the drivers of pins over the slew limit, by the extracted wires, a
-# step at a time. The placement repair judges slew on estimated wires, and
-# long wires that the router bends come out slower.
+# Pins over the slew limit, from the checker's own list
 proc slew_violators {} {
   set report [file join $::reports 6_eco_slew.rpt]
   report_check_types -max_slew -violators > $report
   set file [open $report]
-  set drivers {}
+  set pins {}
   foreach line [split [read $file] \n] {
-    if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+(-[0-9.e]+)\s+\(VIOLATED\)} $line -> name slack]} {
-      continue
-    }
-    set pin [get_pins $name]
-    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+(-[0-9.e]+)\s+\(VIOLATED\)} $line -> name slack]} {
+      dict set pins $name 1
     }
   }
   close $file
-  return [dict keys $drivers]
+  return [dict keys $pins]
 }
 
 # the next drive strength of a cell's function and flavour, or nothing
@@ -187,21 +221,167 @@ proc larger_cell {master} {
   return $best
 }
 
+# Signal nets named in a router's marker report
+proc marked_nets {report} {
+  set marked {}
+  if {[file exists $report]} {
+    set file [open $report]
+    foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
+      if {$name ni {VDD VSS}} {
+        dict set marked $name 1
+      }
+    }
+    close $file
+  }
+  return [dict keys $marked]
+}
+
+# Rip up the named nets and route them again with every other wire held.
+# The routed database keeps every net's global-route guides, and the
+# detailed router routes every net that has one from the start, so all
+# other nets lose theirs after the incremental global route.
+proc route_nets {names report args} {
+  set block [ord::get_db_block]
+  set routed {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set routed $name 1
+  }
+  global_route -end_incremental {*}$::congestion_args($::level)
+  foreach net [$block getNets] {
+    if {![dict exists $routed [$net getName]]} {
+      $net clearGuides
+    }
+  }
+  detailed_route -output_drc $report {*}$args
+  return [drt::detailed_route_num_drvs]
+}
+
+# the driving instance pin of a pin's net
+proc net_driver {pin} {
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    return $driver
+  }
+  return {}
+}
+
+if {$step eq "markers"} {
+  # Route again, with all else held, every net in a marker that the cells
+  # step's route left: there the router could move only its own nets, and
+  # most markers sit against a held wire.
+  read_db $out_dir/6_eco_cells.odb
+  read_corners
+  set_wires
+  set start [clock seconds]
+  set names [marked_nets $reports/6_eco_cells_drc.rpt]
+  set drc_count 0
+  if {[llength $names]} {
+    global_route -start_incremental
+    set drc_count [route_nets $names $reports/6_eco_drc.rpt {*}$eco_droute_args]
+  } else {
+    close [open $reports/6_eco_drc.rpt w]
+  }
+  write_db $out_dir/6_eco_routed.odb
+  puts "eco markers: [llength $names] nets routed again, $drc_count router violations"
+  write_report 6_eco_markers.rpt [list \
+    [format "%-22s %d" routed_nets [llength $names]] \
+    [format "%-22s %d" drc_violations $drc_count] \
+    [format "%-22s %d s" run_time [expr {[clock seconds] - $start}]]]
+  exit
+}
+
+if {$step eq "swaps"} {
+  # Setup and hold by flavour alone on the final routed wires, so that no
+  # wire moves after the last extraction
+  read_routed 6_eco_routed
+  read_flow_constraints
+  set start [clock seconds]
+  set before_lines [slack_lines]
+  puts [join $before_lines \n]
+  set setup_swaps [swap_setup]
+  set hold_swaps [swap_hold]
+
+  # setup comes first where a hold swap took a cell of a failing path
+  if {[lindex [corner_slack $slow_corner max] 0] < 0} {
+    incr setup_swaps [swap_setup]
+  }
+  write_db $out_dir/6_eco.odb
+  set after_lines [slack_lines]
+  puts [join $after_lines \n]
+  report_checks -path_delay max -scenes $slow_corner -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/6_eco_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/6_eco_hold.rpt
+  write_report 6_eco.rpt [concat \
+    [lmap line $before_lines {string map {setup_ routed_setup_ hold_ routed_hold_} $line}] \
+    $after_lines \
+    [list \
+      [format "%-22s %d to %s" setup_swaps $setup_swaps [lindex $flavours end]] \
+      [format "%-22s %d to %s" hold_swaps $hold_swaps $hold_flavour] \
+      [format "%-22s %d pins over the limit" slew_left [sta::max_slew_violation_count]] \
+      [format "%-22s %d s" run_time [expr {[clock seconds] - $start}]]]]
+  exit
+}
+
+# Cells step: swaps, then the changes that move cells, and a route of only
+# the nets that they touch
+read_routed 6_route
+read_flow_constraints
+set start [clock seconds]
+set block [ord::get_db_block]
+set before_lines [slack_lines]
+puts [join $before_lines \n]
+
+# functional hold slack in ps at a pin, or nothing where it is untimed
+proc hold_slack {name} {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    return {}
+  }
+  set slack [get_property $pin slack_min]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    return {}
+  }
+  return $slack
+}
+
+# the scan modes' misses, with their functional slack before the swaps
+set test_ends {}
+foreach mode {shift capture} {
+  set file [open $reports/6_eco_hold_$mode.txt]
+  foreach line [split [string trim [read $file]] \n] {
+    lassign $line name slack
+    if {$name ne "" && (![dict exists $test_ends $name] || $slack < [lindex [dict get $test_ends $name] 0])} {
+      dict set test_ends $name [list $slack [hold_slack $name]]
+    }
+  }
+  close $file
+}
+
+set setup_swaps [swap_setup]
+set hold_swaps [swap_hold]
+
+# Upsize the drivers of pins over the slew limit, by the extracted wires, a
+# step at a time. The placement repair judges slew on estimated wires, and
+# long wires that the router bends come out slower.
 set resized {}
-set slew_nets {}
 for {set pass 1} {$pass <= $eco_passes} {incr pass} {
   set pass_sizes 0
   foreach name [slew_violators] {
-    set inst [get_cells $name]
+    set driver [net_driver [get_pins $name]]
+    if {$driver eq "" || [get_property $driver is_port]} {
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
     set cell [larger_cell [get_property $inst ref_name]]
-    if {$cell eq ""} {
-      foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
-        dict set slew_nets [get_full_name [get_nets -of_objects $pin]] 1
-      }
+    if {$cell eq "" || [dict exists $resized [get_full_name $inst]]} {
       continue
     }
     replace_cell $inst $cell
-    dict set resized $name 1
+    dict set resized [get_full_name $inst] 1
     incr pass_sizes
   }
   set left [sta::max_slew_violation_count]
@@ -210,32 +390,97 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     break
   }
 }
-set slew_left [sta::max_slew_violation_count]
+
+# Loads still over the limit are split off onto a buffer placed among them,
+# which cuts the wire that they see. A driver pin over the limit gives all
+# its loads.
+set slew_groups {}
+foreach name [slew_violators] {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    continue
+  }
+  set net [get_full_name [get_nets -of_objects $pin]]
+  if {[get_property $pin direction] eq "output"} {
+    foreach load [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+      dict lappend slew_groups $net [get_full_name $load]
+    }
+  } else {
+    dict lappend slew_groups $net $name
+  }
+}
+
+# Clock buffers whose loads see too much slew, read at both corners: the
+# router's wire from a buffer placed away from its loads adds up to 2 kohm
+# ahead of the far ones. Each such buffer moves to the centre of its loads.
+set clock_moves {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_buffer} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+  set worst 0.0
+  set x 0.0
+  set y 0.0
+  foreach iterm $loads {
+    lassign [pin_centre $iterm] load_x load_y
+    set x [expr {$x + $load_x / [llength $loads]}]
+    set y [expr {$y + $load_y / [llength $loads]}]
+  }
+  foreach load_pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $load_pin slew_max])}]
+  }
+  if {$worst > $eco_clock_slew} {
+    dict set clock_moves [$inst getName] [list $x $y $worst]
+  }
+}
+puts "eco: [dict size $clock_moves] clock buffers over $eco_clock_slew ps at a load"
 
 # Nets that the detailed route left with markers, to rip up and route again
 set marked {}
-if {[file exists $reports/6_route_drc.rpt]} {
-  set file [open $reports/6_route_drc.rpt]
-  foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
-    if {$name ni {VDD VSS}} {
-      dict set marked $name 1
-    }
-  }
-  close $file
+foreach name [marked_nets $reports/6_route_drc.rpt] {
+  dict set marked $name 1
 }
 
-# Put a delay cell in front of each endpoint that still misses hold, and a
-# buffer after each driver at its largest size that still sees too much
-# load. Then legalize, and route again every net of a cell that is new,
-# resized or moved, and every net that the router left marked.
-set hold_ends {}
+# Delay cells in front of each endpoint that still misses hold, as many as
+# its miss needs. A scan-mode miss moves with the swaps as the functional
+# slack at its endpoint did, and stands as listed where that is untimed.
+set hold_needs {}
 foreach miss [hold_misses] {
-  lappend hold_ends [lindex $miss 0]
+  lassign $miss name - slack
+  if {![dict exists $hold_needs $name] || $slack < [dict get $hold_needs $name]} {
+    dict set hold_needs $name $slack
+  }
 }
-set hold_ends [lsort -unique $hold_ends]
+dict for {name test} $test_ends {
+  lassign $test slack before
+  set after [hold_slack $name]
+  if {$before ne "" && $after ne ""} {
+    set slack [expr {$slack + $after - $before}]
+  }
+  if {$slack < $eco_hold_margin && (![dict exists $hold_needs $name] || $slack < [dict get $hold_needs $name])} {
+    dict set hold_needs $name $slack
+  }
+}
+set hold_chains {}
+dict for {name slack} $hold_needs {
+  dict set hold_chains $name [list $hold_cell [expr {max(1, int(ceil(($eco_hold_margin - $slack) / $hold_step)))}]]
+}
+
+# Put in the cells, legalize, and route again every net of a cell that is
+# new, resized or moved, and every net that the router left marked.
 set drc_count 0
 set moved 0
-if {[llength $hold_ends] || [dict size $resized] || [dict size $slew_nets] || [dict size $marked]} {
+set touched {}
+set port_ends {}
+set delay_cells 0
+if {[dict size $hold_chains] || [dict size $resized] || [dict size $slew_groups] || [dict size $marked] ||
+    [dict size $clock_moves]} {
   free_hold_cells
   global_route -start_incremental
   set locations {}
@@ -249,28 +494,41 @@ if {[llength $hold_ends] || [dict size $resized] || [dict size $slew_nets] || [d
   detailed_placement
   estimate_parasitics -placement
   set index 0
-  foreach name $hold_ends {
-    set pin [get_pins $name]
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [pin_centre $iterm] x y
-      }
+  set port_ends {}
+  dict for {name chain} $hold_chains {
+    lassign $chain cell count
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      lappend port_ends $name
+      continue
     }
-    insert_buffer -buffer_cell $hold_cell -net [get_nets -of_objects $pin] -load_pins $pin \
-      -location [list $x $y] -buffer_name eco_hold_$index -net_name eco_hold_$index
+    lassign [pin_centre [sta::sta_to_db_pin $pin]] x y
+    for {set link 0} {$link < $count} {incr link} {
+      insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list $x $y] -buffer_name eco_hold_$index -net_name eco_hold_$index
+      incr index
+    }
+  }
+  set delay_cells $index
+  set index 0
+  dict for {net loads} $slew_groups {
+    set x 0.0
+    set y 0.0
+    set loads [lsort -unique $loads]
+    foreach load $loads {
+      lassign [pin_centre [sta::sta_to_db_pin [get_pins $load]]] load_x load_y
+      set x [expr {$x + $load_x / [llength $loads]}]
+      set y [expr {$y + $load_y / [llength $loads]}]
+    }
+    insert_buffer -net [get_nets $net] -load_pins [get_pins $loads] -buffer_cell $slew_buffer \
+      -location [list $x $y] -buffer_name eco_slew_$index -net_name eco_slew_$index
     incr index
   }
-  set index 0
-  foreach name [dict keys $slew_nets] {
-    foreach iterm [[$block findNet $name] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [pin_centre $iterm] x y
-      }
-    }
-    insert_buffer -net [get_nets $name] -buffer_cell $slew_buffer -location [list $x $y] \
-      -buffer_name eco_slew_$index -net_name eco_slew_$index
-    incr index
+
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {name move} $clock_moves {
+    lassign $move x y
+    [$block findInst $name] setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   }
 
   # legalize
@@ -295,36 +553,26 @@ if {[llength $hold_ends] || [dict size $resized] || [dict size $slew_nets] || [d
     }
   }
   set touched [lsort -unique $touched]
-  foreach name $touched {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental {*}$congestion_args($level)
-  detailed_route -output_drc $reports/6_eco_drc.rpt {*}$droute_args($level)
-  set drc_count [drt::detailed_route_num_drvs]
-  puts "eco: [llength $hold_ends] delay cells, [dict size $slew_nets] slew buffers, [dict size $resized] drivers upsized, $moved cells moved, [llength $touched] nets routed again, $drc_count router violations"
+  set drc_count [route_nets $touched $reports/6_eco_cells_drc.rpt {*}$eco_droute_args]
+  puts "eco: $delay_cells delay cells, [dict size $slew_groups] slew buffers, [dict size $resized] drivers upsized, $moved cells moved, [llength $touched] nets routed again, $drc_count router violations"
 }
 
-write_db $out_dir/6_eco.odb
+write_db $out_dir/6_eco_cells.odb
 set after_lines [slack_lines]
 puts [join $after_lines \n]
-report_checks -path_delay max -scenes $slow_corner -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $reports/6_eco_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $reports/6_eco_hold.rpt
-
-write_report 6_eco.rpt [concat \
+write_report 6_eco_cells.rpt [concat \
   [lmap line $before_lines {string map {setup_ routed_setup_ hold_ routed_hold_} $line}] \
-  $after_lines \
+  [lmap line $after_lines {string map {setup_ estimated_setup_ hold_ estimated_hold_} $line}] \
   [list \
-    [format "%-22s %d to %s" setup_swaps $swapped $fast_flavour] \
-    [format "%-22s %d to %s" hold_swaps $hold_swapped $hold_flavour] \
-    [format "%-22s %d" hold_cells [llength $hold_ends]] \
-    [format "%-22s %d, %d pins over the limit after" slew_upsized [dict size $resized] $slew_left] \
-    [format "%-22s %d" slew_buffers [dict size $slew_nets]] \
+    [format "%-22s %d to %s" setup_swaps $setup_swaps [lindex $flavours end]] \
+    [format "%-22s %d to %s" hold_swaps $hold_swaps $hold_flavour] \
+    [format "%-22s %d at %d endpoints" hold_cells $delay_cells [dict size $hold_chains]] \
+    [format "%-22s %s" hold_ports_left [expr {[llength $port_ends] ? $port_ends : "none"}]] \
+    [format "%-22s %d" slew_upsized [dict size $resized]] \
+    [format "%-22s %d" slew_buffers [dict size $slew_groups]] \
     [format "%-22s %d" marked_nets [dict size $marked]] \
+    [format "%-22s %d" clock_buffers_moved [dict size $clock_moves]] \
     [format "%-22s %d" moved_cells $moved] \
+    [format "%-22s %d" routed_nets [llength $touched]] \
     [format "%-22s %d" drc_violations $drc_count] \
     [format "%-22s %d s" run_time [expr {[clock seconds] - $start}]]]]
