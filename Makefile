@@ -179,9 +179,8 @@ $(ENGINE)/5_cts.odb: $(ENGINE)/4_place.odb $(TILE_LIBS) flow/cts.tcl $(BACKEND) 
 $(ENGINE)/6_route.odb: $(ENGINE)/5_cts.odb flow/route.tcl flow/congestion_image.py $(BACKEND) $(ENGINE_SDC)
 	LEVEL=sae_engine $(OPENROAD) flow/route.tcl 2>&1 | tee $(ENGINE)/logs/6_route.log
 
-# ECO: extract, list the scan modes' hold misses, put in cells and route
-# their nets, route the nets in the markers left, extract again, and swap
-# flavours on the final wires
+# ECO: extract, list the scan modes' hold misses, put in cells, route the
+# result, extract again, and swap flavours on the final wires
 ECO_MODES := shift capture
 ECO_LISTS := $(foreach mode,$(ECO_MODES),$(ENGINE)/reports/6_eco_hold_$(mode).txt)
 
@@ -195,7 +194,7 @@ $(ENGINE)/6_eco_cells.odb: $(ENGINE)/6_route.spef $(ECO_LISTS) flow/eco.tcl $(BA
 	LEVEL=sae_engine STEP=cells $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_eco_cells.log
 
 $(ENGINE)/6_eco_routed.odb: $(ENGINE)/6_eco_cells.odb
-	LEVEL=sae_engine STEP=markers $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_eco_markers.log
+	LEVEL=sae_engine STEP=route $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_eco_route.log
 
 $(ENGINE)/6_eco_routed.spef: $(ENGINE)/6_eco_routed.odb
 	LEVEL=sae_engine STEP=extract ECO_DB=6_eco_routed $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_eco_routed_extract.log

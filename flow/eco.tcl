@@ -221,45 +221,6 @@ proc larger_cell {master} {
   return $best
 }
 
-# Signal nets named in a router's marker report
-proc marked_nets {report} {
-  set marked {}
-  if {[file exists $report]} {
-    set file [open $report]
-    foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
-      if {$name ni {VDD VSS}} {
-        dict set marked $name 1
-      }
-    }
-    close $file
-  }
-  return [dict keys $marked]
-}
-
-# Rip up the named nets and route them again with every other wire held.
-# The routed database keeps every net's global-route guides, and the
-# detailed router routes every net that has one from the start, so all
-# other nets lose theirs after the incremental global route.
-proc route_nets {names report args} {
-  set block [ord::get_db_block]
-  set routed {}
-  foreach name $names {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    dict set routed $name 1
-  }
-  global_route -end_incremental {*}$::congestion_args($::level)
-  foreach net [$block getNets] {
-    if {![dict exists $routed [$net getName]]} {
-      $net clearGuides
-    }
-  }
-  detailed_route -output_drc $report {*}$args
-  return [drt::detailed_route_num_drvs]
-}
-
 # the driving instance pin of a pin's net
 proc net_driver {pin} {
   foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
@@ -268,26 +229,31 @@ proc net_driver {pin} {
   return {}
 }
 
-if {$step eq "markers"} {
-  # Route again, with all else held, every net in a marker that the cells
-  # step's route left: there the router could move only its own nets, and
-  # most markers sit against a held wire.
+if {$step eq "route"} {
+  # Route the cells step's layout again from the start. A route of the
+  # changed nets alone lost wires: this OpenROAD's detailed router, given
+  # guides for only those nets, wrote 35,766 held nets back without their
+  # wires (run 10).
   read_db $out_dir/6_eco_cells.odb
   read_corners
   set_wires
   set start [clock seconds]
-  set names [marked_nets $reports/6_eco_cells_drc.rpt]
-  set drc_count 0
-  if {[llength $names]} {
-    global_route -start_incremental
-    set drc_count [route_nets $names $reports/6_eco_drc.rpt {*}$eco_droute_args]
-  } else {
-    close [open $reports/6_eco_drc.rpt w]
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  foreach {layers adjustment} $layer_adjustments($level) {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+  global_route -congestion_iterations $congestion_rounds($level) {*}$congestion_args($level) \
+    -congestion_report_file $reports/6_eco_congestion.rpt
+  detailed_route -output_drc $reports/6_eco_drc.rpt {*}$droute_args($level)
+  set drc_count [drt::detailed_route_num_drvs]
   write_db $out_dir/6_eco_routed.odb
-  puts "eco markers: [llength $names] nets routed again, $drc_count router violations"
-  write_report 6_eco_markers.rpt [list \
-    [format "%-22s %d" routed_nets [llength $names]] \
+  write_report 6_eco_route.rpt [list \
+    [format "%-22s %d gcells" overflow [congestion_count $reports/6_eco_congestion.rpt]] \
     [format "%-22s %d" drc_violations $drc_count] \
     [format "%-22s %d s" run_time [expr {[clock seconds] - $start}]]]
   exit
@@ -326,8 +292,7 @@ if {$step eq "swaps"} {
   exit
 }
 
-# Cells step: swaps, then the changes that move cells, and a route of only
-# the nets that they touch
+# Cells step: swaps, then the changes that move cells
 read_routed 6_route
 read_flow_constraints
 set start [clock seconds]
@@ -441,12 +406,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $clock_moves] clock buffers over $eco_clock_slew ps at a load"
 
-# Nets that the detailed route left with markers, to rip up and route again
-set marked {}
-foreach name [marked_nets $reports/6_route_drc.rpt] {
-  dict set marked $name 1
-}
-
 # Delay cells in front of each endpoint that still misses hold, as many as
 # its miss needs. A scan-mode miss moves with the swaps as the functional
 # slack at its endpoint did, and stands as listed where that is untimed.
@@ -472,17 +431,12 @@ dict for {name slack} $hold_needs {
   dict set hold_chains $name [list $hold_cell [expr {max(1, int(ceil(($eco_hold_margin - $slack) / $hold_step)))}]]
 }
 
-# Put in the cells, legalize, and route again every net of a cell that is
-# new, resized or moved, and every net that the router left marked.
-set drc_count 0
+# Put in the cells and legalize. The route step routes the result.
 set moved 0
-set touched {}
 set port_ends {}
 set delay_cells 0
-if {[dict size $hold_chains] || [dict size $resized] || [dict size $slew_groups] || [dict size $marked] ||
-    [dict size $clock_moves]} {
+if {[dict size $hold_chains] || [dict size $resized] || [dict size $slew_groups] || [dict size $clock_moves]} {
   free_hold_cells
-  global_route -start_incremental
   set locations {}
   foreach inst [$block getInsts] {
     dict set locations [$inst getName] [$inst getLocation]
@@ -534,27 +488,14 @@ if {[dict size $hold_chains] || [dict size $resized] || [dict size $slew_groups]
   # legalize
   detailed_placement
 
-  # rip up the nets of new, resized and moved cells, and the marked ones
-  set touched [dict keys $marked]
+  # count the cells that legalization moved
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation] &&
-        ![dict exists $resized $name]} {
-      continue
-    }
-    if {[dict exists $locations $name]} {
+    if {[dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation]} {
       incr moved
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend touched [$net getName]
-      }
-    }
   }
-  set touched [lsort -unique $touched]
-  set drc_count [route_nets $touched $reports/6_eco_cells_drc.rpt {*}$eco_droute_args]
-  puts "eco: $delay_cells delay cells, [dict size $slew_groups] slew buffers, [dict size $resized] drivers upsized, $moved cells moved, [llength $touched] nets routed again, $drc_count router violations"
+  puts "eco: $delay_cells delay cells, [dict size $slew_groups] slew buffers, [dict size $resized] drivers upsized, [dict size $clock_moves] clock buffers moved, $moved cells moved"
 }
 
 write_db $out_dir/6_eco_cells.odb
@@ -570,9 +511,6 @@ write_report 6_eco_cells.rpt [concat \
     [format "%-22s %s" hold_ports_left [expr {[llength $port_ends] ? $port_ends : "none"}]] \
     [format "%-22s %d" slew_upsized [dict size $resized]] \
     [format "%-22s %d" slew_buffers [dict size $slew_groups]] \
-    [format "%-22s %d" marked_nets [dict size $marked]] \
     [format "%-22s %d" clock_buffers_moved [dict size $clock_moves]] \
     [format "%-22s %d" moved_cells $moved] \
-    [format "%-22s %d" routed_nets [llength $touched]] \
-    [format "%-22s %d" drc_violations $drc_count] \
     [format "%-22s %d s" run_time [expr {[clock seconds] - $start}]]]]
