@@ -99,7 +99,8 @@ lock,design,bench``) on the RTL of the commit that the README names.
        cfg_clk flops took clk from a leaf of the register tree (run 08);
        they pass since the mux takes its test clock from the root's delay
        chain, and a path from the port's request into its synchronizer
-       misses hold by 43.4 ps at FF in those modes (run 09)
+       misses hold by 43.4 ps at FF in those modes (run 09); that path
+       passes after the ECO's scan-mode hold cells (run 10)
    * - R8
      - medium
      - March C- with solid and checkerboard backgrounds leaves intra-word
@@ -153,7 +154,8 @@ lock,design,bench``) on the RTL of the commit that the README names.
        and SRAM at SS, and sign-off's latency and skew items pass; its slew
        items fail (run 08); every clocks item passes, flat timing reads
        98.0 ps of skew and 125.6 ps of slew at one leaf buffer's input
-       (run 09); tile clocks check passed (run 06)
+       (run 09); the ECO's moves of 28 clock buffers raised flat skew to
+       127.3 ps (run 10); tile clocks check passed (run 06)
    * - R13
      - medium
      - Tiles on the die edge leave no rows for the port buffers.
@@ -161,7 +163,8 @@ lock,design,bench``) on the RTL of the commit that the README names.
      - ``signoff run`` (electrical) at the engine; floorplan check
      - early check passed; electrical fails on 232 long top-level wires
        at SS, none of them at a port buffer (run 08), and on 56 pins after
-       slew repair at placement and in the ECO (run 09)
+       slew repair at placement and in the ECO (run 09), 83 pins after the
+       ECO's route (run 10)
    * - R14
      - high
      - Registering ``drn_ready`` before use means the tile cannot know in

@@ -135,3 +135,12 @@ are given once the stage that measures them has run.
      - 0 gcells
      - 79 router markers after the main route, 210 after the ECO's reroute
      - 7,878 um2 of cells, 66,105 instances
+   * - `10 <10_engine_eco.rst>`_
+     - sae_engine
+     - ECO reordered on run 09's route: cells, a full route of the result, threshold swaps on its extraction; GDS; timing checks of ``signoff run`` and flat timing
+     - +7.3 after the ECO (flow); -75.8 before its swaps
+     - 0 (flow)
+     - -27.7 ps at FF (flow), after 28 clock buffers were moved
+     - 0 gcells
+     - 14 router markers
+     - 7,891 um2 of cells, 66,288 instances, 9.2% SLVT

@@ -10,10 +10,10 @@ scratchpad held in flops and drains the sums. It is built in ASAP7 at
 spine (`sae_engine`) with the 16 banks, the crossbar, the pass sequencer, a
 register port, MBIST and an IEEE 1149.1 TAP.
 
-![sae_engine routed](runs/img/sae_engine_final.png)
+![sae_engine routed](runs/img/sae_engine_run10.png)
 
-The routed engine: tiles in two columns, the SRAM banks beside their lanes'
-tiles, and the crossbar's wiring in the spine between them. The routed tile
+The routed engine of run 10: tiles in two columns, the SRAM banks beside
+their lanes' tiles, and the crossbar's wiring in the spine between them. The routed tile
 is pictured in [run 06](runs/06_tile_signoff.rst).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
@@ -25,33 +25,29 @@ runs that decided something are recorded in [runs/](runs/README.rst).
 
 ## Status
 
-RTL freeze: the RTL under `rtl/` was frozen at commit 84acc45. One change
-followed, with run 08's gate simulation as its reason: the tile's
-assertions start at the first reset (commit baeca70). It is a simulation
-guard, both synthesized netlists are unchanged by it, and the tile was
-signed off again on it.
+RTL freeze: the RTL under `rtl/` was frozen at commit 84acc45. Two changes
+followed, each with a gate-simulation run as its reason: the tile's
+assertions start at the first reset (commits baeca70 and 5d37780). They are
+simulation guards, both synthesized netlists are unchanged by them, and the
+tile was signed off again on the second.
 
 The tile is signed off: `signoff run signoff/sae_tile.toml --record` gave
 `SIGNOFF PASS sae_tile` (27 checks passed) on its GDS, in every mode at the
-slow, typical and fast corners, on this session's RTL ([run 06](runs/06_tile_signoff.rst)
-for the layout). The engine is not signed off. It was rebuilt from its
-floorplan in [run 09](runs/09_engine_rebuild.rst) with fixes for run 08's
-misses: the register port's test clock now meets the register tree in the
-scan modes, the grid reaches the rows beside every macro, each bank's read
-issuer is placed beside its SRAM, slew is repaired on estimated wires, and
-the ECO repairs hold to a 12 ps margin and slew on the routed wires.
-Its whole sign-off run ended `SIGNOFF FAIL` with 20 checks passed (lock,
-size, design, structure, bench, coverage, equivalence, RTL against netlist,
-mutants, grid, placement, macros, parasitics, corners, power, constraints,
-exceptions, SDC, levels and goals, the outline among them). The VSS drop (4.19% in run 08) and the clock-tree slew
-and capture port skew now pass, and fail only on their stale open rows;
-crossings passed in an `--only` run after one entry was widened for the new
-chain order. Open: setup (-33.2 ps at SS, as the ECO's reroute changed the
-wires after its threshold swaps), hold (-4.5 ps at FF, and -43.4 ps in the
-scan modes on the register port's request synchronizer), 56 slew pins,
-the router's 210 markers in the crossbar's middle with their shorts and
-DRC, and gate simulation, where two more tile assertions need the reset
-guard.
+slow, typical and fast corners, on the current RTL ([run 06](runs/06_tile_signoff.rst)
+for the layout, [run 10](runs/10_engine_eco.rst) for the last run). The
+engine is not signed off. Its last whole sign-off run is run 09's
+([run 09](runs/09_engine_rebuild.rst)): `SIGNOFF FAIL` with 20 checks
+passed, the IR drop, clock-tree slew and capture port skew among them.
+Since then gate simulation passes on run 09's netlists with the guarded
+RTL (24 of 24 items, `--only gatesim`), and [run 10](runs/10_engine_eco.rst)
+reordered the ECO on run 09's route: cells first, a full route of the
+result, then the threshold swaps on its extraction. That route ended with
+14 router markers (79 and 19 in runs 09 and 08) and setup met in the flow
+(+7.3 ps at SS), but the ECO's moves of 28 clock buffers widened the
+register tree's skew, and hold at FF misses by 27.7 ps on scan paths.
+Only the timing checks of sign-off and the project's quick checks ran on
+run 10's layout in this session; the table gives which figure comes from
+which run.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -63,24 +59,25 @@ guard.
 | Top instances | estimate 18,000, size check 54,000 | 39,820 synthesized | engine synthesis | over the estimate |
 | Tile shape and utilization | 1.6:1, 58% | 1.59:1, 57.3% placed, 65.8% after 3,453 hold cells; outline 7,041.3 um2 against 7,100 | [run 03](runs/03_placement.rst), run 06 | met |
 | Engine outline, top channels | 106,500 um2, channels at most 10 um | 225.936 x 457.380 um (103,338 um2), 8.0 um channels | floorplan check | met |
-| SLVT share | at most 35% a level | tile 2.6% (743 of 28,906 cells); engine 8.3% (4,102 of 49,586) after the ECO | `scripts/slvt_share.py`, runs 06 and 09 | met |
-| Scan chains | 32, within 2% | 1,525 to 1,526 flops, 34 lockup latches; all 32 chains shift on the final netlists | `scripts/chain_lengths.py`, `scripts/shift_sim`, run 09 | met |
+| SLVT share | at most 35% a level | tile 2.6% (743 of 28,906 cells); engine 9.2% (4,570 of 49,769) after the ECO | `scripts/slvt_share.py`, runs 06 and 10 | met |
+| Scan chains | 32, within 2% | 1,525 to 1,526 flops, 34 lockup latches (run 10); all 32 chains shift on the final netlists (run 09, not run on run 10's) | `scripts/chain_lengths.py`, `scripts/shift_sim` | met |
 | Tile setup and hold, every mode, SS, TT and FF | no negative slack | +44.6 ps setup at SS, +4.7 ps hold at FF | [run 06](runs/06_tile_signoff.rst) | met |
 | Tile clock tree | inside the engine's 595 ps and 100 ps | 211.1 ps insertion, 26.7 ps skew, 38.9 ps clock-pin slew | run 06 | met |
 | Tile power and static IR drop | 0.5% share | 4.47 mW on the accumulate pass, 0.12% | run 06 | met |
 | Tile DRC, LVS, routing | clean | 0 markers, LVS passed, 0 router violations | run 06 | met |
-| Engine clock insertion and skew, SS | 595 ps, 100 ps over every flop and SRAM | flat: 413.9 to 511.9 ps, 98.0 ps over 48,803 flops and SRAMs; sign-off's latency, skew, port skew and slew items pass | `scripts/flat_timing`, run 09 | met |
-| Engine setup, every mode and corner | no negative slack | -33.2 ps at SS, TNS -157.5 ps on 12 endpoints in func, capture and mbist (flat timing) | run 09 | open |
-| Engine hold, every mode and corner | no negative slack | -4.5 ps at FF in func and mbist on one tile-to-engine path; -20.4 ps at SS and -43.4 ps at FF in shift and capture on the register port's request into its synchronizer; the register port's inputs (-354.8 ps in run 08) pass; flat timing -15.0 ps at FF on 63 endpoints | run 09 | open |
-| Engine clock-tree slew | 60 ps | sign-off's slew items pass (75.2 ps in run 08); flat timing reads 125.6 ps at one leaf buffer's input | run 09 | open |
-| Engine signal slew | 320 ps | 56 pins over at SS, worst 380 ps (232 and 493 ps in run 08) | run 09 | open |
-| Engine routing, DRC, LVS | clean | no global-route overflow; 79 router markers after the main route and 210 after the ECO's reroute, in the crossbar's middle; 15 shorts in LVS; sign-off's DRC finds 14 spacing markers there | run 09 | open |
+| Engine clock insertion and skew, SS | 595 ps, 100 ps over every flop and SRAM | flat: 422.2 to 549.5 ps, 127.3 ps of skew over 48,803 flops and SRAMs after the ECO moved 28 clock buffers (run 10); 413.9 to 511.9 ps and 98.0 ps in run 09, where sign-off's latency, skew, port skew and slew items passed | `scripts/flat_timing`, runs 09 and 10 | open |
+| Engine setup, every mode and corner | no negative slack | +7.3 ps at SS in every mode, in flat timing and in sign-off's slack check (-33.2 ps in run 09) | run 10 | met |
+| Engine hold, every mode and corner | no negative slack | -27.7 ps at FF on 31 to 32 endpoints in every mode, scan links in the read issuers behind moved clock buffers (sign-off and flat timing); the request synchronizer's -43.4 ps of run 09 is repaired | run 10 | open |
+| Engine clock-tree slew | 60 ps | sign-off's slew items pass (run 09); flat timing reads 118.8 ps at SS at a leaf buffer's input (125.6 ps in run 09) | runs 09 and 10 | open |
+| Engine signal slew | 320 ps | 83 pins over at SS, worst 394 ps, and 4 at TT (56 pins, 380 ps in run 09) | run 10 | open |
+| Engine routing, DRC, LVS | clean | 14 router markers in the crossbar's middle after the ECO's full route (run 10); in run 09, 210 markers, 15 shorts in LVS and 14 DRC spacing markers there; DRC and LVS were not run on run 10's layout | runs 09 and 10 | open |
 | Static IR drop, engine | 1.9% share | VDD 4.63 mV (0.74%) and VSS 4.30 mV (0.68%) at the SRAMs of lanes 0 and 8, from 4.19% on VSS in run 08 | run 09 | met |
-| Engine sign-off in every mode | `SIGNOFF PASS` | `SIGNOFF FAIL` | run 09 | open |
+| Engine sign-off in every mode | `SIGNOFF PASS` | `SIGNOFF FAIL` (20 passed) on run 09; on run 10 only the slack, clocks and electrical checks ran | runs 09 and 10 | open |
+| Engine gate simulation | every run passes | 24 of 24 on run 09's netlists with the guarded RTL (`--only gatesim`) | run 10 | met |
 | MBIST through the TAP, final netlists | every bank passing, each fault class found | 16 banks pass; 14 fault classes each reported at the bank and address the algorithm must find; 150,033 clk cycles, 187.5 us at 800 MHz | `scripts/mbist_sim`, run 09 | met |
 | Four-state check, final netlists | no control output unknown after reset | passed (162 s) | `scripts/xcheck`, run 09 | met |
-| Flat timing across both levels | pass | setup, hold and clock slew miss as above | `scripts/flat_timing`, run 09 | open |
-| One `make signoff` from an empty `build/` | within 5 hours | not run; stage times add up to about 7.7 hours | runs 06 and 09 | open |
+| Flat timing across both levels | pass | setup passes; hold, skew and clock slew miss as above | `scripts/flat_timing`, run 10 | open |
+| One `make signoff` from an empty `build/` | within 5 hours | not run; stage times add up to about 7.5 hours | runs 06, 09 and 10 | open |
 
 Open items stand in [signoff/pending](signoff/pending), each with its
 figure and cause. The SRAM's timing view is typical-only (derated by 10%
@@ -127,7 +124,7 @@ not committed. Stages write their checkpoints to `build/<level>/` and their
 reports to `build/<level>/reports/`. `THREADS` sets the thread count of the
 tools (4 by default), and the stages whose results depend on it are pinned
 in the Makefile to the counts that their results were built with. The tile's detailed
-route needs about 12 GB of memory and the engine's about 31 GB: keep large
+route needs about 12 GB of memory and the engine's (and its ECO's) about 31 GB: keep large
 simulation builds off the machine while they run.
 
 The test command runs the sign-off command's lock, design, bench, coverage
