@@ -186,13 +186,16 @@ on the final GDS:
     OPEN  electrical   17 of 25 items passed, 808 s
             fail slew/func/SS: 83 pins over; worst _41842_/A 0.3937 ns (at most 0.32), _41611_/A 0.3935 ns (at most 0.32)
             fail slew/func/TT: 4 pins over; worst eco_slew_1120846/A 0.3335 ns (at most 0.32), place11734/A 0.329 ns (at most 0.32)
+    PASS  clocks       38 of 38 items passed, 2737 s
     FAIL  slack        76 of 85 items passed, 810 s
             fail pending/setup/*: nothing fails under the pending row sae_engine:slack:setup/*: remove the row
             fail hold/func/FF: -0.027672 ns (at least 0), g_lane[4].u_rd_issue.entry_q[8]_reg/QN to g_lane[4].u_rd_issue.entry_q[0]_reg/SI; 31 of 19357 endpoints miss, by 0.3744 ns in all
             fail hold/shift/FF: -0.027672 ns (at least 0), g_lane[4].u_rd_issue.entry_q[8]_reg/QN to g_lane[4].u_rd_issue.entry_q[0]_reg/SI; 32 of 19362 endpoints miss, by 0.3809 ns in all
 
 Setup passes in every mode and corner, and the request synchronizer's
-hold in the scan modes is repaired. Flat timing over both netlists:
+hold in the scan modes is repaired. Sign-off's clocks check (latency, skew
+and port skew at the port registers, clock-pin slew) passes; flat timing,
+which takes the skew over every flop and SRAM of both levels, does not. Flat timing over both netlists:
 
 ::
 
@@ -237,10 +240,9 @@ pass.
 The cells step's time includes the incremental route that was discarded;
 without it the step takes a few minutes.
 
-Not run on run 10's layout in this session: the whole sign-off run (the
-clocks check of the ``--only`` run had not ended when the session's work
-was landed), DRC and LVS, routing, IR, shift simulation, MBIST and the
-four-state check on the new netlists, ``make handoff`` and its trial.
+Not run on run 10's layout in this session: the whole sign-off run, DRC
+and LVS, routing, IR, shift simulation, MBIST and the four-state check on
+the new netlists, ``make handoff`` and its trial.
 
 For the next run: leave the clock buffers where the tree put them (or
 move them in the clock-tree stage, which balances after), size the slew

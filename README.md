@@ -45,9 +45,9 @@ result, then the threshold swaps on its extraction. That route ended with
 14 router markers (79 and 19 in runs 09 and 08) and setup met in the flow
 (+7.3 ps at SS), but the ECO's moves of 28 clock buffers widened the
 register tree's skew, and hold at FF misses by 27.7 ps on scan paths.
-Only the timing checks of sign-off and the project's quick checks ran on
-run 10's layout in this session; the table gives which figure comes from
-which run.
+Only sign-off's slack, clocks and electrical checks (clocks passed) and
+the project's quick checks ran on run 10's layout in this session; the
+table gives which figure comes from which run.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -65,14 +65,14 @@ which run.
 | Tile clock tree | inside the engine's 595 ps and 100 ps | 211.1 ps insertion, 26.7 ps skew, 38.9 ps clock-pin slew | run 06 | met |
 | Tile power and static IR drop | 0.5% share | 4.47 mW on the accumulate pass, 0.12% | run 06 | met |
 | Tile DRC, LVS, routing | clean | 0 markers, LVS passed, 0 router violations | run 06 | met |
-| Engine clock insertion and skew, SS | 595 ps, 100 ps over every flop and SRAM | flat: 422.2 to 549.5 ps, 127.3 ps of skew over 48,803 flops and SRAMs after the ECO moved 28 clock buffers (run 10); 413.9 to 511.9 ps and 98.0 ps in run 09, where sign-off's latency, skew, port skew and slew items passed | `scripts/flat_timing`, runs 09 and 10 | open |
+| Engine clock insertion and skew, SS | 595 ps, 100 ps over every flop and SRAM | flat: 422.2 to 549.5 ps, 127.3 ps of skew over 48,803 flops and SRAMs after the ECO moved 28 clock buffers (run 10), while sign-off's clocks check (latency, skew, port skew, clock-pin slew) passes, 38 of 38; 413.9 to 511.9 ps and 98.0 ps in run 09 | `scripts/flat_timing`, `signoff --only clocks`, run 10 | open |
 | Engine setup, every mode and corner | no negative slack | +7.3 ps at SS in every mode, in flat timing and in sign-off's slack check (-33.2 ps in run 09) | run 10 | met |
 | Engine hold, every mode and corner | no negative slack | -27.7 ps at FF on 31 to 32 endpoints in every mode, scan links in the read issuers behind moved clock buffers (sign-off and flat timing); the request synchronizer's -43.4 ps of run 09 is repaired | run 10 | open |
 | Engine clock-tree slew | 60 ps | sign-off's slew items pass (run 09); flat timing reads 118.8 ps at SS at a leaf buffer's input (125.6 ps in run 09) | runs 09 and 10 | open |
 | Engine signal slew | 320 ps | 83 pins over at SS, worst 394 ps, and 4 at TT (56 pins, 380 ps in run 09) | run 10 | open |
 | Engine routing, DRC, LVS | clean | 14 router markers in the crossbar's middle after the ECO's full route (run 10); in run 09, 210 markers, 15 shorts in LVS and 14 DRC spacing markers there; DRC and LVS were not run on run 10's layout | runs 09 and 10 | open |
 | Static IR drop, engine | 1.9% share | VDD 4.63 mV (0.74%) and VSS 4.30 mV (0.68%) at the SRAMs of lanes 0 and 8, from 4.19% on VSS in run 08 | run 09 | met |
-| Engine sign-off in every mode | `SIGNOFF PASS` | `SIGNOFF FAIL` (20 passed) on run 09; on run 10 only the slack, clocks and electrical checks ran | runs 09 and 10 | open |
+| Engine sign-off in every mode | `SIGNOFF PASS` | `SIGNOFF FAIL` (20 passed) on run 09; on run 10 only the slack, clocks and electrical checks ran (clocks passed) | runs 09 and 10 | open |
 | Engine gate simulation | every run passes | 24 of 24 on run 09's netlists with the guarded RTL (`--only gatesim`) | run 10 | met |
 | MBIST through the TAP, final netlists | every bank passing, each fault class found | 16 banks pass; 14 fault classes each reported at the bank and address the algorithm must find; 150,033 clk cycles, 187.5 us at 800 MHz | `scripts/mbist_sim`, run 09 | met |
 | Four-state check, final netlists | no control output unknown after reset | passed (162 s) | `scripts/xcheck`, run 09 | met |
