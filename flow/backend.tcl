@@ -46,6 +46,16 @@ set eco_passes 6
 # tile-to-bank hold 8.7 to 11.8 ps worse than the views at the fast corner
 # on run 08's layout.
 set eco_hold_margin 15
+# Scale of the tile views' arcs in hold sessions. A view holds one arc for
+# each pin, taken from the late path, and the engine times hold with it
+# too. On run 11's layout flat timing read the tile's clock-to-output 153 ps
+# at the fast corner where the view gives 171 ps.
+set tile_early_derate 0.88
+# Hold margin in ps of the repair step on the routed database, timed with
+# the tiles' early arcs scaled
+set eco_repair_hold_margin 5
+# slew in ps that the repair step works to, 30 ps under the kit's limit
+set eco_repair_slew_target 290
 # Hold margin in ps of the scan modes' flavour swaps on the final wires,
 # kept small because a swap there slows functional paths that no session
 # of that step times

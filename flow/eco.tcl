@@ -5,6 +5,11 @@ source flow/backend.tcl
 
 set step $::env(STEP)
 
+# routed database of the swaps and the database they write: the ECO's route
+# or the repair's
+set eco_routed [expr {[info exists ::env(ECO_ROUTED)] ? $::env(ECO_ROUTED) : "6_eco_routed"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "6_eco"}]
+
 # Extract the routed wires in a session of their own, one rule set for both
 # corners. Extraction drops the router's patches, and a detailed route after
 # it in the same session started from about a million markers.
@@ -28,6 +33,11 @@ proc read_routed {name} {
   }
 }
 
+# Scale the tiles' early arcs, which the views give as late ones
+proc derate_tile_views {} {
+  set_timing_derate -early -cell_delay $::tile_early_derate [get_cells -filter "ref_name == $::tile_master" *]
+}
+
 # Hold misses of the scan modes. The flow's constraints time the functional
 # mode, in which the register port's flops are on cfg_clk; in shift and
 # capture they run on clk through the clock mux, and their paths into the
@@ -39,6 +49,7 @@ if {$step eq "test_hold"} {
   set ::clock_tree_built 1
   read_checked_sdc constraints/$level/$mode.sdc
   set_propagated_clock [all_clocks]
+  derate_tile_views
   set ends {}
   foreach corner [list $slow_corner $fast_corner] {
     foreach path_end [find_timing_paths -path_delay min -scenes $corner \
@@ -259,29 +270,221 @@ if {$step eq "route"} {
   exit
 }
 
-if {$step eq "test_swaps"} {
-  # Hold in a scan mode by flavour alone, after the functional swaps. The
-  # register port's flops run on clk through the clock mux in shift and
-  # capture, and their paths there are timed in no other session.
-  set mode $::env(MODE)
+# Wires of a list of nets taken off, so that the router lays them again
+proc rip_nets {names} {
+  set block [ord::get_db_block]
+  set ripped 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr ripped
+    }
+  }
+  return $ripped
+}
+
+# signal nets without wires
+proc unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# nets in a router marker report
+proc marker_nets {report} {
+  set names {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          dict set names $name 1
+        }
+      }
+    }
+  }
+  close $file
+  return [dict keys $names]
+}
+
+if {$step eq "repair"} {
+  # Last fixes on the routed database: pins still over the slew limit, hold
+  # with the tiles' early arcs scaled, and the nets in the router's markers.
+  # Incremental global routing takes the wires off every net that the
+  # changes touch and gives them new guides; all other wires stay, and the
+  # router then lays only the nets without wires.
   read_db $out_dir/6_eco.odb
   read_corners
   set_wires
   foreach corner [list $slow_corner $fast_corner] {
     read_spef -corner $corner $out_dir/6_eco_routed.spef
   }
+  read_flow_constraints
+  derate_tile_views
+  set start [clock seconds]
+  set block [ord::get_db_block]
+  set before_lines [slack_lines]
+  puts [join $before_lines \n]
+
+  # take the marked nets off first, so that global routing sees their room
+  set marked [marker_nets $reports/6_eco_drc.rpt]
+  set ripped [rip_nets $marked]
+  puts "repair: [llength $marked] nets in the route's markers, $ripped taken off"
+
+  foreach {layers adjustment} $layer_adjustments($level) {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+  global_route -start_incremental
+
+  # upsize the drivers of pins over the target, a step a pass
+  set_max_transition $eco_repair_slew_target [current_design]
+  set resized {}
+  for {set pass 1} {$pass <= $eco_passes} {incr pass} {
+    set pass_drivers {}
+    foreach name [slew_violators] {
+      set driver [net_driver [get_pins $name]]
+      if {$driver eq "" || [get_property $driver is_port]} {
+        continue
+      }
+      set inst [get_cells -of_objects $driver]
+      set cell [larger_cell [get_property $inst ref_name]]
+      if {$cell eq "" || [dict exists $pass_drivers [get_full_name $inst]]} {
+        continue
+      }
+      dict set pass_drivers [get_full_name $inst] 1
+      replace_cell $inst $cell
+      dict set resized [get_full_name $inst] 1
+    }
+    puts "repair slew pass $pass: [dict size $pass_drivers] drivers upsized, [sta::max_slew_violation_count] pins over $eco_repair_slew_target ps"
+    if {![dict size $pass_drivers]} {
+      break
+    }
+  }
+
+  # nets still over the target get a buffer beside their driver
+  set slew_nets {}
+  foreach name [slew_violators] {
+    set driver [net_driver [get_pins $name]]
+    if {$driver ne "" && ![get_property $driver is_port]} {
+      dict set slew_nets [get_full_name [get_nets -of_objects $driver]] [get_full_name $driver]
+    }
+  }
+
+  # delay cells in front of each endpoint under the margin
+  set eco_hold_margin $eco_repair_hold_margin
+  set hold_needs {}
+  foreach miss [hold_misses] {
+    lassign $miss name - slack
+    if {![dict exists $hold_needs $name] || $slack < [dict get $hold_needs $name]} {
+      dict set hold_needs $name $slack
+    }
+  }
+
+  # put in the cells and legalize; legalization must be set up before a
+  # buffer goes in, and the insertion wants estimated parasitics (EST-0104)
+  free_hold_cells
+  detailed_placement
+  estimate_parasitics -placement
+  set delay_cells 0
+  set port_ends {}
+  dict for {name slack} $hold_needs {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      lappend port_ends $name
+      continue
+    }
+    lassign [pin_centre [sta::sta_to_db_pin $pin]] x y
+    set count [expr {max(1, int(ceil(($eco_hold_margin - $slack) / $hold_step)))}]
+    for {set link 0} {$link < $count} {incr link} {
+      insert_buffer -buffer_cell $hold_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list $x $y] -buffer_name eco_repair_hold_$delay_cells -net_name eco_repair_hold_$delay_cells
+      incr delay_cells
+    }
+  }
+  set slew_buffers 0
+  dict for {net driver} $slew_nets {
+    set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+    if {![llength $loads]} {
+      continue
+    }
+    lassign [pin_centre [sta::sta_to_db_pin [get_pins $driver]]] x y
+    insert_buffer -net [get_nets $net] -load_pins $loads -buffer_cell $slew_buffer \
+      -location [list $x $y] -buffer_name eco_repair_slew_$slew_buffers -net_name eco_repair_slew_$slew_buffers
+    incr slew_buffers
+  }
+  detailed_placement
+  check_placement
+
+  # guides for the touched nets
+  global_route -end_incremental {*}$congestion_args($level) -congestion_report_file $reports/6_repair_congestion.rpt
+  set unrouted [unrouted_nets]
+  write_db $out_dir/6_repair_cells.odb
+  puts "repair: $delay_cells delay cells at [dict size $hold_needs] endpoints, [dict size $resized] drivers upsized, $slew_buffers slew buffers, $unrouted nets to route"
+  write_report 6_repair_cells.rpt [concat \
+    [lmap line $before_lines {string map {setup_ routed_setup_ hold_ routed_hold_} $line}] \
+    [list \
+      [format "%-22s %d of %d" marker_nets_ripped $ripped [llength $marked]] \
+      [format "%-22s %d at %d endpoints" hold_cells $delay_cells [dict size $hold_needs]] \
+      [format "%-22s %s" hold_ports_left [expr {[llength $port_ends] ? $port_ends : "none"}]] \
+      [format "%-22s %d" slew_upsized [dict size $resized]] \
+      [format "%-22s %d" slew_buffers $slew_buffers] \
+      [format "%-22s %d" nets_to_route $unrouted] \
+      [format "%-22s %d s" run_time [expr {[clock seconds] - $start}]]]]
+  exit
+}
+
+if {$step eq "repair_route"} {
+  # Route the nets without wires. The router holds every net that has its
+  # wires in its first three rounds and then repairs its markers as usual.
+  read_db $out_dir/6_repair_cells.odb
+  read_corners
+  set_wires
+  set start [clock seconds]
+  set unrouted [unrouted_nets]
+  detailed_route -output_drc $reports/6_repair_drc.rpt {*}$droute_args($level)
+  set drc_count [drt::detailed_route_num_drvs]
+  set left [unrouted_nets]
+  write_db $out_dir/6_repair_routed.odb
+  write_report 6_repair_route.rpt [list \
+    [format "%-22s %d" nets_routed $unrouted] \
+    [format "%-22s %d" nets_without_wires $left] \
+    [format "%-22s %d" drc_violations $drc_count] \
+    [format "%-22s %d s" run_time [expr {[clock seconds] - $start}]]]
+  if {$left} {
+    error "$left nets without wires after the repair's route"
+  }
+  exit
+}
+
+if {$step eq "test_swaps"} {
+  # Hold in a scan mode by flavour alone, after the functional swaps. The
+  # register port's flops run on clk through the clock mux in shift and
+  # capture, and their paths there are timed in no other session.
+  set mode $::env(MODE)
+  read_db $out_dir/$eco_out.odb
+  read_corners
+  set_wires
+  foreach corner [list $slow_corner $fast_corner] {
+    read_spef -corner $corner $out_dir/$eco_routed.spef
+  }
   set ::clock_tree_built 1
   read_checked_sdc constraints/$level/$mode.sdc
   set_propagated_clock [all_clocks]
+  derate_tile_views
   set start [clock seconds]
   set before_lines [slack_lines]
   puts [join $before_lines \n]
   set eco_hold_margin $eco_test_hold_margin
   set hold_swaps [swap_hold]
-  write_db $out_dir/6_eco.odb
+  write_db $out_dir/$eco_out.odb
   set after_lines [slack_lines]
   puts [join $after_lines \n]
-  write_report 6_eco_$mode.rpt [concat \
+  write_report ${eco_out}_$mode.rpt [concat \
     [lmap line $before_lines {string map {setup_ before_setup_ hold_ before_hold_} $line}] \
     $after_lines \
     [list \
@@ -293,8 +496,9 @@ if {$step eq "test_swaps"} {
 if {$step eq "swaps"} {
   # Setup and hold by flavour alone on the final routed wires, so that no
   # wire moves after the last extraction
-  read_routed 6_eco_routed
+  read_routed $eco_routed
   read_flow_constraints
+  derate_tile_views
   set start [clock seconds]
   set before_lines [slack_lines]
   puts [join $before_lines \n]
@@ -329,14 +533,14 @@ if {$step eq "swaps"} {
   if {[lindex [corner_slack $slow_corner max] 0] < 0} {
     incr setup_swaps [swap_setup]
   }
-  write_db $out_dir/6_eco.odb
+  write_db $out_dir/$eco_out.odb
   set after_lines [slack_lines]
   puts [join $after_lines \n]
   report_checks -path_delay max -scenes $slow_corner -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $reports/6_eco_setup.rpt
+    -fields {slew cap fanout} -digits 1 > $reports/${eco_out}_setup.rpt
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $reports/6_eco_hold.rpt
-  write_report 6_eco.rpt [concat \
+    -fields {slew cap fanout} -digits 1 > $reports/${eco_out}_hold.rpt
+  write_report $eco_out.rpt [concat \
     [lmap line $before_lines {string map {setup_ routed_setup_ hold_ routed_hold_} $line}] \
     $after_lines \
     [list \
@@ -351,6 +555,7 @@ if {$step eq "swaps"} {
 # Cells step: swaps, then the changes that move cells
 read_routed 6_route
 read_flow_constraints
+derate_tile_views
 set start [clock seconds]
 set block [ord::get_db_block]
 set before_lines [slack_lines]
