@@ -366,12 +366,25 @@ if {$step eq "repair"} {
     }
   }
 
-  # nets still over the target get a buffer beside their driver
+  # Nets still over the target. A flop or gate that has no larger size
+  # gets a buffer beside it, so that it drives a short wire. Where the
+  # driver is a buffer or inverter already at its largest size, the wire
+  # itself is too long, and its loads over the target go to a buffer placed
+  # among them: in run 12 a small buffer beside such a driver left its
+  # loads at up to 482 ps.
   set slew_nets {}
+  set slew_loads {}
   foreach name [slew_violators] {
-    set driver [net_driver [get_pins $name]]
-    if {$driver ne "" && ![get_property $driver is_port]} {
-      dict set slew_nets [get_full_name [get_nets -of_objects $driver]] [get_full_name $driver]
+    set pin [get_pins $name]
+    set driver [net_driver $pin]
+    if {$driver eq "" || [get_property $driver is_port]} {
+      continue
+    }
+    set net [get_full_name [get_nets -of_objects $driver]]
+    if {![regexp {^(BUF|INV)} [get_property [get_cells -of_objects $driver] ref_name]]} {
+      dict set slew_nets $net [get_full_name $driver]
+    } elseif {[get_property $pin direction] eq "input"} {
+      dict lappend slew_loads $net $name
     }
   }
 
@@ -417,8 +430,29 @@ if {$step eq "repair"} {
       -location [list $x $y] -buffer_name eco_repair_slew_$slew_buffers -net_name eco_repair_slew_$slew_buffers
     incr slew_buffers
   }
+  dict for {net names} $slew_loads {
+    # a delay cell may have taken a load onto a net of its own
+    set loads [lmap name [lsort -unique $names] {
+      expr {[get_full_name [get_nets -of_objects [get_pins $name]]] eq $net ? $name : [continue]}
+    }]
+    if {![llength $loads]} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+      lassign [pin_centre [sta::sta_to_db_pin [get_pins $load]]] load_x load_y
+      set x [expr {$x + $load_x / [llength $loads]}]
+      set y [expr {$y + $load_y / [llength $loads]}]
+    }
+    insert_buffer -net [get_nets $net] -load_pins [get_pins $loads] -buffer_cell $slew_buffer \
+      -location [list $x $y] -buffer_name eco_repair_slew_$slew_buffers -net_name eco_repair_slew_$slew_buffers
+    incr slew_buffers
+  }
   detailed_placement
   check_placement
+  estimate_parasitics -placement
+  set slew_estimate [sta::max_slew_violation_count]
 
   # guides for the touched nets
   global_route -end_incremental {*}$congestion_args($level) -congestion_report_file $reports/6_repair_congestion.rpt
@@ -433,6 +467,7 @@ if {$step eq "repair"} {
       [format "%-22s %s" hold_ports_left [expr {[llength $port_ends] ? $port_ends : "none"}]] \
       [format "%-22s %d" slew_upsized [dict size $resized]] \
       [format "%-22s %d" slew_buffers $slew_buffers] \
+      [format "%-22s %d pins over %d ps, estimated from placement" slew_left $slew_estimate $eco_repair_slew_target] \
       [format "%-22s %d" nets_to_route $unrouted] \
       [format "%-22s %d s" run_time [expr {[clock seconds] - $start}]]]]
   exit
