@@ -102,7 +102,7 @@ lock,design,bench``) on the RTL of the commit that the README names.
        misses hold by 43.4 ps at FF in those modes (run 09); that path
        passes after the ECO's scan-mode hold cells (run 10); hold passes
        at sign-off in every mode after the ECO's scan-mode flavour swaps
-       (run 11)
+       (run 11), and again after the repair step (+7.7 ps at FF, run 12)
    * - R8
      - medium
      - March C- with solid and checkerboard backgrounds leaves intra-word
@@ -141,7 +141,8 @@ lock,design,bench``) on the RTL of the commit that the README names.
      - tile: sign-off's drop 0.12% on the workload (run 06); engine: VSS
        4.19% on a channel's edge rail that the grid reached only at its far
        end (run 08); with the straps run on to the rows beside the macros,
-       VDD 0.74% and VSS 0.68%, passed (runs 09 and 11)
+       VDD 0.74% and VSS 0.68%, passed (runs 09 and 11); VDD 0.73% and
+       VSS 0.68% after the repair step (run 12)
    * - R12
      - medium
      - A clock pin at the bottom edge gives no margin under 595 ps with 300
@@ -160,7 +161,8 @@ lock,design,bench``) on the RTL of the commit that the README names.
        127.3 ps (run 10); with the tree as built, flat timing reads 415.1
        to 505.1 ps and 90.0 ps of skew at SS, every clocks item passes, and
        flat timing's clock slew is 127.1 ps at a leaf buffer's input (run
-       11); tile clocks check passed (run 06)
+       11); 89.8 ps of skew and the same slew after the repair step (run
+       12); tile clocks check passed (run 06)
    * - R13
      - medium
      - Tiles on the die edge leave no rows for the port buffers.
@@ -170,7 +172,9 @@ lock,design,bench``) on the RTL of the commit that the README names.
        at SS, none of them at a port buffer (run 08), and on 56 pins after
        slew repair at placement and in the ECO (run 09), 83 pins after the
        ECO's route (run 10), 19 pins with the ECO's repair to 260 ps ahead
-       of its route (run 11)
+       of its route (run 11), 7 pins after the repair step on the routed
+       database, whose buffers beside three of the largest drivers weakened
+       them (run 12)
    * - R14
      - high
      - Registering ``drn_ready`` before use means the tile cannot know in

@@ -11,11 +11,10 @@ Hand-off views
 
 ``make handoff`` collects the views of both levels into
 ``build/handoff/``, with a ``MANIFEST.sha256`` of every file. The tile's
-views come from its signed-off layout. The engine's come from run 11's
+views come from its signed-off layout. The engine's come from run 12's
 routed layout, which is not signed off; its open items (router markers in
-the crossbar's middle with their LVS shorts and DRC markers, 19 pins over
-the slew limit, and flat timing's hold and clock-slew misses) are listed in
-the README.
+the crossbar's middle with their LVS shorts, 7 pins over the slew limit,
+and flat timing's hold and clock-slew misses) are listed in the README.
 
 .. list-table::
    :header-rows: 1
@@ -51,8 +50,8 @@ the README.
 
 Use the written constraints of the corner that you time. The port delays
 are offsets from the mean clock arrival at the registers, which differs by
-corner. For the engine's ``clk`` the reference arrives at 427.5 ps early and
-503.0 ps late at SS, against 274.4 and 318.0 ps at FF (run 11), so one corner's file gives
+corner. For the engine's ``clk`` the reference arrives at 427.3 ps early and
+504.2 ps late at SS, against 274.5 and 318.7 ps at FF (run 12), so one corner's file gives
 wrong slacks at another. ``make handoff-trial`` loads each level in
 OpenSTA from the hand-off folder alone and compares its worst slacks with sign-off's.
 
@@ -70,8 +69,8 @@ the whole block. The block's grid was designed and its drop judged with the
 supplies entering at 16 um bump pads on a 50 um array whose columns stand
 over the two SRAM columns, alternating ``VDD`` and ``VSS``. Keep that
 array, or an equal one, over every engine. Sign-off puts the engine's power
-on the accumulate pass at 134.2 mW (run 11, an estimate, as the SRAM's
-power is not modelled), and its static drop at 0.74% on VDD and 0.68% on
+on the accumulate pass at 134.2 mW (run 12, an estimate, as the SRAM's
+power is not modelled), and its static drop at 0.73% on VDD and 0.68% on
 VSS at 1.25 times that power.
 
 Clock
@@ -80,7 +79,7 @@ Clock
 The insertion delay from the ``clk`` pin to every flop and SRAM, inside the
 tiles too, is at most 595 ps at the slow corner, so that every engine can
 balance to one root. ``cfg_clk`` and ``tck`` are asynchronous to ``clk``
-and to each other, and have no insertion limit. Flat timing of run 11's
+and to each other, and have no insertion limit. Flat timing of run 12's
 layout, both levels with their parasitics, reads:
 
 .. list-table::
@@ -90,11 +89,11 @@ layout, both levels with their parasitics, reads:
      - ``clk`` pin to flops and SRAMs
      - Skew
    * - SS
-     - 415.1 to 505.1 ps
-     - 90.0 ps
+     - 415.8 to 505.6 ps
+     - 89.8 ps
    * - FF
-     - 263.8 to 328.6 ps
-     - 64.8 ps
+     - 263.8 to 329.0 ps
+     - 65.2 ps
 
 To balance the 24 engines, build the chip's tree to the 24 ``clk`` pins
 with equal arrival and take the midpoint of the engine's insertion range

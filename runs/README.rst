@@ -153,3 +153,12 @@ are given once the stage that measures them has run.
      - 0 gcells
      - 60 router markers, 7 LVS shorts, 6 DRC markers
      - 7,903 um2 of cells, 66,322 instances, 8.9% SLVT
+   * - `12 <12_engine_repair.rst>`_
+     - sae_engine
+     - repair on run 11's routed database: marker nets, slew and hold (tile views scaled) fixed in place, only the touched nets routed again, flavour swaps; GDS; whole ``signoff run`` (``SIGNOFF FAIL``)
+     - +17.6 after the swaps; -0.2 before them
+     - 0
+     - +7.7 ps at FF at sign-off in every mode; -5.3 ps in flat timing
+     - 0 gcells
+     - 17 router markers, 2 LVS shorts, 0 DRC markers
+     - 7,911 um2 of cells, 66,416 instances, 8.9% SLVT
