@@ -120,7 +120,10 @@ loads read up to 482 ps (``eco_slew_120836/A``). The step has since been
 changed so that the loads of a net whose driver is already the largest
 buffer go to a buffer placed among them (commit 564210d); on run 11's
 database that leaves 7 of the 22 pins over 290 ps as estimated from
-placement. That change has not been routed.
+placement. Its route of the 409 touched nets was started at the end of
+this session and stopped for time after its eighth round, at 75 markers
+(3,224, 451, 316, 134, 109, 80, 75, 75), where run 12's route had 19; its
+slew on the routed wires was not read.
 
 .. image:: img/sae_engine_run12.png
 
@@ -233,7 +236,7 @@ Not run
 
 ``make signoff`` from an empty ``build/`` was not run, and no release
 build was made. The repair's second route was stopped, and the slew fix
-of commit 564210d was checked at placement only. For the next run:
+of commit 564210d was routed only in part. For the next run:
 
 - The grid's via stacks in the crossbar's middle, where the M3 markers
   of every engine route stand: fewer M2-to-M5 connections there, judged
