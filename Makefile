@@ -29,7 +29,7 @@ $(ENGINE)/2_floorplan.odb $(ENGINE)/3_pdn.odb $(ENGINE)/4_1_gpl.odb $(ENGINE)/4_
 $(ENGINE)/4_place.odb $(ENGINE)/5_cts.odb: private override THREADS = 8
 $(ENGINE)/6_route.odb $(ENGINE)/6_eco_cells.odb $(ENGINE)/6_eco_routed.odb $(ENGINE)/6_eco.odb $(ENGINE)/6_final.gds: private override THREADS = 12
 $(ENGINE)/6_repair_cells.odb $(ENGINE)/6_repair_routed.odb $(ENGINE)/6_repair.odb: private override THREADS = 12
-$(ENGINE)/6_route.spef $(ENGINE)/6_eco_routed.spef $(ENGINE)/6_repair_routed.spef: private override THREADS = 8
+$(ENGINE)/6_route.spef $(ENGINE)/6_eco_routed.spef $(ENGINE)/6_repair_trimmed.spef $(ENGINE)/6_repair_trimmed.odb: private override THREADS = 8
 $(ENGINE)/reports/6_eco_hold_shift.txt $(ENGINE)/reports/6_eco_hold_capture.txt: private override THREADS = 2
 
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -207,20 +207,24 @@ $(ENGINE)/6_eco.odb: $(ENGINE)/6_eco_routed.spef flow/eco.tcl $(BACKEND) $(ENGIN
 	done
 
 # Repair on the routed database: last slew and hold fixes and the nets in
-# the route's markers, routed alone, then the swaps again on the new wires
+# the route's markers, routed alone, the grid's vias under the markers that
+# this route leaves, then the swaps again on the new wires
 $(ENGINE)/6_repair_cells.odb: $(ENGINE)/6_eco.odb flow/eco.tcl $(BACKEND) $(ENGINE_SDC)
 	LEVEL=sae_engine STEP=repair $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_repair_cells.log
 
 $(ENGINE)/6_repair_routed.odb: $(ENGINE)/6_repair_cells.odb
 	LEVEL=sae_engine STEP=repair_route $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_repair_route.log
 
-$(ENGINE)/6_repair_routed.spef: $(ENGINE)/6_repair_routed.odb
-	LEVEL=sae_engine STEP=extract ECO_DB=6_repair_routed $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_repair_extract.log
+$(ENGINE)/6_repair_trimmed.odb: $(ENGINE)/6_repair_routed.odb
+	LEVEL=sae_engine STEP=trim $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_repair_trim.log
 
-$(ENGINE)/6_repair.odb: $(ENGINE)/6_repair_routed.spef flow/eco.tcl $(BACKEND) $(ENGINE_SDC)
-	LEVEL=sae_engine STEP=swaps ECO_ROUTED=6_repair_routed ECO_OUT=6_repair $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_repair.log
+$(ENGINE)/6_repair_trimmed.spef: $(ENGINE)/6_repair_trimmed.odb
+	LEVEL=sae_engine STEP=extract ECO_DB=6_repair_trimmed $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_repair_extract.log
+
+$(ENGINE)/6_repair.odb: $(ENGINE)/6_repair_trimmed.spef flow/eco.tcl $(BACKEND) $(ENGINE_SDC)
+	LEVEL=sae_engine STEP=swaps ECO_ROUTED=6_repair_trimmed ECO_OUT=6_repair $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_repair.log
 	for mode in shift capture; do \
-	  LEVEL=sae_engine STEP=test_swaps MODE=$$mode ECO_ROUTED=6_repair_routed ECO_OUT=6_repair $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_repair_$$mode.log || exit 1; \
+	  LEVEL=sae_engine STEP=test_swaps MODE=$$mode ECO_ROUTED=6_repair_trimmed ECO_OUT=6_repair $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_repair_$$mode.log || exit 1; \
 	done
 
 $(ENGINE)/6_final.gds: $(ENGINE)/6_repair.odb $(TILE)/6_final.gds flow/finish.tcl flow/layout_image.py $(BACKEND) $(ENGINE_SDC)

@@ -240,6 +240,34 @@ proc net_driver {pin} {
   return {}
 }
 
+# Upsize the drivers of pins over the slew limit, a step a pass; the count
+# of cells upsized
+proc upsize_slew_drivers {} {
+  set resized {}
+  for {set pass 1} {$pass <= $::eco_passes} {incr pass} {
+    set pass_drivers {}
+    foreach name [slew_violators] {
+      set driver [net_driver [get_pins $name]]
+      if {$driver eq "" || [get_property $driver is_port]} {
+        continue
+      }
+      set inst [get_cells -of_objects $driver]
+      set cell [larger_cell [get_property $inst ref_name]]
+      if {$cell eq "" || [dict exists $pass_drivers [get_full_name $inst]]} {
+        continue
+      }
+      dict set pass_drivers [get_full_name $inst] 1
+      replace_cell $inst $cell
+      dict set resized [get_full_name $inst] 1
+    }
+    puts "slew pass $pass: [dict size $pass_drivers] drivers upsized, [sta::max_slew_violation_count] pins over the limit"
+    if {![dict size $pass_drivers]} {
+      break
+    }
+  }
+  return [dict size $resized]
+}
+
 if {$step eq "route"} {
   # Route the cells step's layout again from the start. A route of the
   # changed nets alone lost wires: this OpenROAD's detailed router, given
@@ -341,36 +369,14 @@ if {$step eq "repair"} {
   }
   global_route -start_incremental
 
-  # upsize the drivers of pins over the target, a step a pass
   set_max_transition $eco_repair_slew_target [current_design]
-  set resized {}
-  for {set pass 1} {$pass <= $eco_passes} {incr pass} {
-    set pass_drivers {}
-    foreach name [slew_violators] {
-      set driver [net_driver [get_pins $name]]
-      if {$driver eq "" || [get_property $driver is_port]} {
-        continue
-      }
-      set inst [get_cells -of_objects $driver]
-      set cell [larger_cell [get_property $inst ref_name]]
-      if {$cell eq "" || [dict exists $pass_drivers [get_full_name $inst]]} {
-        continue
-      }
-      dict set pass_drivers [get_full_name $inst] 1
-      replace_cell $inst $cell
-      dict set resized [get_full_name $inst] 1
-    }
-    puts "repair slew pass $pass: [dict size $pass_drivers] drivers upsized, [sta::max_slew_violation_count] pins over $eco_repair_slew_target ps"
-    if {![dict size $pass_drivers]} {
-      break
-    }
-  }
+  set resized [upsize_slew_drivers]
 
   # Nets still over the target. A flop or gate that has no larger size
   # gets a buffer beside it, so that it drives a short wire. Where the
   # driver is a buffer or inverter already at its largest size, the wire
-  # itself is too long, and its loads over the target go to a buffer placed
-  # among them: in run 12 a small buffer beside such a driver left its
+  # itself is too long, and its loads over the target go to a buffer on the
+  # way to them: in run 12 a small buffer beside such a driver left its
   # loads at up to 482 ps.
   set slew_nets {}
   set slew_loads {}
@@ -438,17 +444,27 @@ if {$step eq "repair"} {
     if {![llength $loads]} {
       continue
     }
-    set x 0.0
-    set y 0.0
+    # Place the buffer halfway from the driver to the loads' centre, so
+    # that each half of the wire sees a quarter of its RC. At the centre
+    # itself, run 13's first repair put one beside its single far load.
+    lassign [pin_centre [sta::sta_to_db_pin [net_driver [get_pins [lindex $loads 0]]]]] driver_x driver_y
+    set x [expr {0.5 * $driver_x}]
+    set y [expr {0.5 * $driver_y}]
     foreach load $loads {
       lassign [pin_centre [sta::sta_to_db_pin [get_pins $load]]] load_x load_y
-      set x [expr {$x + $load_x / [llength $loads]}]
-      set y [expr {$y + $load_y / [llength $loads]}]
+      set x [expr {$x + 0.5 * $load_x / [llength $loads]}]
+      set y [expr {$y + 0.5 * $load_y / [llength $loads]}]
     }
     insert_buffer -net [get_nets $net] -load_pins [get_pins $loads] -buffer_cell $slew_buffer \
       -location [list $x $y] -buffer_name eco_repair_slew_$slew_buffers -net_name eco_repair_slew_$slew_buffers
     incr slew_buffers
   }
+  detailed_placement
+  estimate_parasitics -placement
+
+  # Upsize the new buffers where their own wires are too long for them. In
+  # run 12 a BUFx4f drove 45 fF of wire to two tiles' resets at 482 ps.
+  set buffers_resized [upsize_slew_drivers]
   detailed_placement
   check_placement
   estimate_parasitics -placement
@@ -458,15 +474,16 @@ if {$step eq "repair"} {
   global_route -end_incremental {*}$congestion_args($level) -congestion_report_file $reports/6_repair_congestion.rpt
   set unrouted [unrouted_nets]
   write_db $out_dir/6_repair_cells.odb
-  puts "repair: $delay_cells delay cells at [dict size $hold_needs] endpoints, [dict size $resized] drivers upsized, $slew_buffers slew buffers, $unrouted nets to route"
+  puts "repair: $delay_cells delay cells at [dict size $hold_needs] endpoints, $resized drivers upsized, $slew_buffers slew buffers, $buffers_resized upsized after, $unrouted nets to route"
   write_report 6_repair_cells.rpt [concat \
     [lmap line $before_lines {string map {setup_ routed_setup_ hold_ routed_hold_} $line}] \
     [list \
       [format "%-22s %d of %d" marker_nets_ripped $ripped [llength $marked]] \
       [format "%-22s %d at %d endpoints" hold_cells $delay_cells [dict size $hold_needs]] \
       [format "%-22s %s" hold_ports_left [expr {[llength $port_ends] ? $port_ends : "none"}]] \
-      [format "%-22s %d" slew_upsized [dict size $resized]] \
+      [format "%-22s %d" slew_upsized $resized] \
       [format "%-22s %d" slew_buffers $slew_buffers] \
+      [format "%-22s %d" slew_upsized_after $buffers_resized] \
       [format "%-22s %d pins over %d ps, estimated from placement" slew_left $slew_estimate $eco_repair_slew_target] \
       [format "%-22s %d" nets_to_route $unrouted] \
       [format "%-22s %d s" run_time [expr {[clock seconds] - $start}]]]]
@@ -493,6 +510,140 @@ if {$step eq "repair_route"} {
   if {$left} {
     error "$left nets without wires after the repair's route"
   }
+  exit
+}
+
+# Router markers as lists: type, nets, layer and box in um
+proc router_markers {report} {
+  set markers {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {violation type: (.*)$} $line -> type]} {
+      set nets {}
+    } elseif {[regexp {srcs:(.*)$} $line -> sources]} {
+      set nets [lmap source $sources {expr {[regexp {^net:(.+)$} $source -> name] ? $name : [continue]}}]
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+      lappend markers [list $type [lsort $nets] $layer [list $x1 $y1 $x2 $y2]]
+    }
+  }
+  close $file
+  return $markers
+}
+
+# Take out the grid's via stacks that a signal wire runs into. A stack from
+# an M2 rail to an M5 strap puts a pad across three M3 tracks, and each of
+# the 17 markers left by run 12's repair route lay between such a pad and a
+# signal wire. The rail keeps its stacks at the next straps of its net,
+# 1.35 um away on either side.
+proc trim_grid_vias {markers} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round(0.1 * $dbu)}]
+  set stack_layers {M3 M4}
+  set areas {}
+  foreach marker $markers {
+    lassign $marker type nets layer box
+    set supplies [lmap name $nets {expr {$name in {VDD VSS} ? $name : [continue]}}]
+    if {[llength $nets] != 2 || [llength $supplies] != 1 || $layer ni $stack_layers} {
+      continue
+    }
+    lassign $box x1 y1 x2 y2
+    dict lappend areas [lindex $supplies 0] [list \
+      [expr {round($x1 * $dbu) - $reach}] [expr {round($y1 * $dbu) - $reach}] \
+      [expr {round($x2 * $dbu) + $reach}] [expr {round($y2 * $dbu) + $reach}]]
+  }
+
+  # group the net's shapes on M3 and M4 and its vias from M2 to M5 by
+  # centre, and mark the centres that touch a marker
+  set stacks 0
+  set shapes_removed 0
+  dict for {name net_areas} $areas {
+    set net [$block findNet $name]
+    set centres {}
+    set shapes {}
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getTechVia]
+          }
+          if {[[$via getBottomLayer] getName] ni {M2 M3 M4}} {
+            continue
+          }
+        } elseif {[[$sbox getTechLayer] getName] ni $stack_layers} {
+          continue
+        }
+        set centre [list [expr {([$sbox xMin] + [$sbox xMax]) / 2}] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]]
+        dict lappend shapes $centre $sbox
+        foreach area $net_areas {
+          lassign $area x1 y1 x2 y2
+          if {[$sbox xMax] >= $x1 && [$sbox xMin] <= $x2 && [$sbox yMax] >= $y1 && [$sbox yMin] <= $y2} {
+            dict set centres $centre 1
+          }
+        }
+      }
+    }
+
+    # remove each marked stack whole
+    foreach centre [dict keys $centres] {
+      foreach sbox [dict get $shapes $centre] {
+        odb::dbSBox_destroy $sbox
+        incr shapes_removed
+      }
+      incr stacks
+      puts "trim: $name stack at [lmap value $centre {format %.3f [expr {double($value) / $dbu}]}] removed"
+    }
+  }
+  return [list $stacks $shapes_removed]
+}
+
+# Run the router's checker in a box 2 um round each marker. Returns the
+# route's markers found again and the checker's other markers there.
+proc check_marker_areas {markers report} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set found {}
+  set output [open $report w]
+  foreach marker $markers {
+    set box [lmap value [lindex $marker 3] sign {-1 -1 1 1} {expr {round(($value + $sign * 2.0) * $dbu)}}]
+    set area_report $report.area
+    drt::check_drc -box $box -output_file $area_report
+    foreach area_marker [router_markers $area_report] {
+      dict set found $area_marker 1
+    }
+    set file [open $area_report]
+    puts -nonewline $output [read $file]
+    close $file
+    file delete $area_report
+  }
+  close $output
+  set left 0
+  foreach marker $markers {
+    if {[dict exists $found $marker]} {
+      incr left
+    }
+  }
+  return [list $left [expr {[dict size $found] - $left}]]
+}
+
+if {$step eq "trim"} {
+  # Take out the grid's vias under the repair route's markers, then check
+  # the trimmed layout round each marker. The checker keeps the copy of the
+  # layout that it first reads, so it must not run before the trim, nor in
+  # the route's session.
+  read_db $out_dir/6_repair_routed.odb
+  set start [clock seconds]
+  set markers [router_markers $reports/6_repair_drc.rpt]
+  lassign [trim_grid_vias $markers] stacks shapes
+  write_db $out_dir/6_repair_trimmed.odb
+  lassign [check_marker_areas $markers $reports/6_repair_trim_drc.rpt] left other
+  puts "trim: $stacks stacks removed for [llength $markers] markers, $left markers left, $other other markers in their areas"
+  write_report 6_repair_trim.rpt [list \
+    [format "%-22s %d" route_markers [llength $markers]] \
+    [format "%-22s %d, %d shapes" stacks_removed $stacks $shapes] \
+    [format "%-22s %d" markers_left $left] \
+    [format "%-22s %d" other_markers $other] \
+    [format "%-22s %d s" run_time [expr {[clock seconds] - $start}]]]
   exit
 }
 
