@@ -162,3 +162,12 @@ are given once the stage that measures them has run.
      - 0 gcells
      - 17 router markers, 2 LVS shorts, 0 DRC markers
      - 7,911 um2 of cells, 66,416 instances, 8.9% SLVT
+   * - `13 <13_engine_trim.rst>`_
+     - sae_engine
+     - repair on run 11's routed database again, slew buffers halfway to their far loads, the touched nets routed, the grid's via stacks under the route's 3 markers removed, flavour swaps; GDS; whole ``signoff run`` (``SIGNOFF PASS``)
+     - +10.0 after the swaps; +10.1 before them
+     - 0
+     - +7.7 ps at FF at sign-off in every mode; -4.9 ps in flat timing
+     - 0 gcells
+     - 0 router markers after the trim (3 before), 0 LVS shorts, 0 DRC markers
+     - 7,911 um2 of cells, 66,416 instances, 8.9% SLVT
