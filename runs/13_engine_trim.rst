@@ -284,6 +284,41 @@ None of these is in the flow. The next tree needs a buffer at the clock
 port, a buffer after the TAP's clock gate, and the level-five nets split
 before the tree is balanced.
 
+The hand-off set was built again from this layout (54 files), and
+``make handoff-trial`` read the same worst setup and hold as sign-off in
+every mode at SS and FF at both levels (within 0.005 ps), and found the
+GDS and LEF in agreement.
+
+Stage times
+-----------
+
+The stages after the ECO ran in sequence at the flow's pinned thread
+counts, with the project's checks beside sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+   * - Repair cells (second try, beside two clock-tree trials)
+     - 237 s
+   * - Repair route, 409 nets, 12 threads
+     - 5,858 s
+   * - Trim and its check
+     - 28 s
+   * - Extraction
+     - 47 s
+   * - Swaps, then the shift and capture sessions
+     - 267 s
+   * - Finish (fill, extraction, GDS, picture)
+     - 458 s
+   * - Timing views, three corners side by side
+     - 87 s
+   * - ``signoff run`` with flat timing, simulations and small checks beside it
+     - 4,161 s
+   * - Whole chain
+     - 11,143 s
+
 Not run
 -------
 

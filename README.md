@@ -85,7 +85,7 @@ the runs named in the table.
 | MBIST through the TAP, final netlists | every bank passing, each fault class found | 16 banks pass; 14 fault classes each reported at the bank and address the algorithm must find; 150,033 clk cycles, 187.5 us at 800 MHz | `scripts/mbist_sim`, run 13 | met |
 | Four-state check, final netlists | no control output unknown after reset | passed (133 s) | `scripts/xcheck`, run 13 | met |
 | Flat timing across both levels | pass | setup and skew pass; hold at FF and clock-tree slew miss as above | `scripts/flat_timing`, run 13 | open |
-| Hand-off set and its trial | builds from the final databases, agrees with sign-off | 54 files; OpenSTA on the hand-off folder alone gives sign-off's worst setup and hold in every mode at SS and FF at both levels (within 0.005 ps), GDS and LEF agree on outline and pins | `make handoff`, `make handoff-trial`, run 12 | met |
+| Hand-off set and its trial | builds from the final databases, agrees with sign-off | 54 files; OpenSTA on the hand-off folder alone gives sign-off's worst setup and hold in every mode at SS and FF at both levels (within 0.005 ps), GDS and LEF agree on outline and pins | `make handoff`, `make handoff-trial`, run 13 | met |
 | One `make signoff` from an empty `build/` | within 5 hours | not run; stage times add up to about 9.2 hours | runs 06, 09, 11 and 13 | open |
 
 Open items stand in [signoff/pending](signoff/pending), each with its
