@@ -77,6 +77,17 @@ set eco_slew_target 260
 set slew_buffer BUFx4f_ASAP7_75t_SL
 set eco_paths 3000
 
+# The kit's slew limit in ps on clock-tree pins, and the repair step's
+# split of long clock nets: the slew that it works to, below the limit for
+# the route's difference from the estimate; the span in um (half
+# perimeter) of the loads that go onto one new buffer; and its passes. On
+# run 13's tree the nets over the limit were fifth-level nets of 106 to 191
+# um from one BUFx12f to 8 to 17 leaf buffers.
+set clock_slew_limit 60
+set clock_split_target 45
+set clock_split_span 30
+set clock_split_passes 3
+
 # leaf clusters: sinks and diameter in um. At the engine, clusters of 20
 # within 20 um gave 122 ps of skew and 273 ps of slew at some pins, against
 # 63 ps and 43 ps at 30 within 30 um.

@@ -268,6 +268,281 @@ proc upsize_slew_drivers {} {
   return [dict size $resized]
 }
 
+# Copy of a SPEF file without the named nets' parasitics, so that a net
+# that the ECO has changed keeps its estimate when the rest is read back
+proc filter_spef {in out drop} {
+  set dropped {}
+  foreach name $drop {
+    dict set dropped $name 1
+  }
+  set src [open $in]
+  set dst [open $out w]
+  set index {}
+  set mapping 0
+  set skip 0
+  set count 0
+  while {[gets $src line] >= 0} {
+    if {$skip} {
+      if {[string match {\*END*} $line]} {
+        set skip 0
+      }
+      continue
+    }
+    if {[string match {\*NAME_MAP*} $line]} {
+      set mapping 1
+    } elseif {$mapping && [regexp {^\*([0-9]+) (\S+)$} $line -> key name]} {
+      dict set index $key [string map {\\ {}} $name]
+    } elseif {[regexp {^\*(PORTS|D_NET)} $line]} {
+      set mapping 0
+    }
+    if {[regexp {^\*D_NET \*([0-9]+) } $line -> key] && [dict exists $dropped [dict get $index $key]]} {
+      set skip 1
+      incr count
+      continue
+    }
+    puts $dst $line
+  }
+  close $src
+  close $dst
+  if {$count != [dict size $dropped]} {
+    error "filter_spef: [dict size $dropped] nets to drop, $count found in $in"
+  }
+}
+
+# Unit scale of a SPEF header line such as "*C_UNIT 1 PF"
+proc spef_unit {file key} {
+  set units {FF 1e-15 PF 1e-12 NF 1e-9 UF 1e-6 OHM 1.0 KOHM 1e3 MOHM 1e6}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp "^\\*$key (\[0-9.eE+-\]+) (\\S+)" $line -> value unit]} {
+      close $channel
+      return [expr {$value * [dict get $units [string toupper $unit]]}]
+    }
+    if {[string match {\*D_NET*} $line]} {
+      break
+    }
+  }
+  close $channel
+  error "spef_unit: no $key in $file"
+}
+
+# Append the named nets' sections of an estimate SPEF to a SPEF, in its units
+proc append_spef_nets {estimate out nets} {
+  set wanted {}
+  foreach name $nets {
+    dict set wanted $name 1
+  }
+  set cap_scale [expr {[spef_unit $estimate C_UNIT] / [spef_unit $out C_UNIT]}]
+  set res_scale [expr {[spef_unit $estimate R_UNIT] / [spef_unit $out R_UNIT]}]
+  set src [open $estimate]
+  set dst [open $out a]
+  set section ""
+  set found 0
+  set keep 0
+  while {[gets $src line] >= 0} {
+    if {[regexp {^\*D_NET (\S+) (\S+)$} $line -> name total]} {
+      set keep [dict exists $wanted [string map {\\ {}} $name]]
+      if {$keep} {
+        incr found
+        puts $dst ""
+        puts $dst "*D_NET $name [expr {$total * $cap_scale}]"
+      }
+      continue
+    }
+    if {!$keep} {
+      continue
+    }
+    if {[regexp {^\*(CONN|CAP|RES|END)} $line -> section]} {
+      puts $dst $line
+      if {$section eq "END"} {
+        set keep 0
+      }
+      continue
+    }
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] >= 3 && $section in {CAP RES}} {
+      set scale [expr {$section eq "CAP" ? $cap_scale : $res_scale}]
+      lset fields end [expr {[lindex $fields end] * $scale}]
+      puts $dst [join $fields " "]
+    } else {
+      puts $dst $line
+    }
+  }
+  close $src
+  close $dst
+  if {$found != [dict size $wanted]} {
+    error "append_spef_nets: [dict size $wanted] nets wanted, $found found in $estimate"
+  }
+}
+
+# Time the changed netlist again: the routed extraction on every net that
+# the ECO left alone, and the placement estimate on the changed and new
+# nets. Reading a SPEF drops the estimate of every net that it does not
+# hold, so the estimate's sections of these nets are added to a copy of the
+# extraction. The network must be marked changed first, or the clock
+# buffers just put in stay untimed.
+proc read_hybrid_parasitics {spef changed new} {
+  sta::network_changed_non_sdc
+  set estimate [file join $::out_dir 6_repair_estimate.spef]
+  estimate_parasitics -placement -spef_file $estimate
+  set filtered [file join $::out_dir 6_repair_filtered.spef]
+  filter_spef $spef $filtered $changed
+  foreach corner [list $::slow_corner $::fast_corner] {
+    set merged [file join $::out_dir 6_repair_hybrid_$corner.spef]
+    file copy -force $filtered $merged
+    append_spef_nets [file rootname $estimate]_$corner.spef $merged [concat $changed $new]
+    read_spef -corner $corner $merged
+    file delete $merged [file rootname $estimate]_$corner.spef
+  }
+  file delete $filtered
+}
+
+# Input pins of the clock nets over a slew in ps, as a dict by net
+proc clock_slew_nets {target} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+      if {[get_property $pin slew_max] > $target} {
+        dict lappend found [$net getName] $pin
+      }
+    }
+  }
+  return $found
+}
+
+# Count and worst slew in ps of the clock nets' input pins over a limit
+proc clock_slew_figures {limit} {
+  set count 0
+  set worst 0.0
+  set pins 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      incr pins
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $limit} {
+        incr count
+      }
+    }
+  }
+  return [list $count $pins $worst]
+}
+
+# Groups of pins, halved along the longer side until each spans at most
+# span um (half perimeter); each group as a list of {pin x y}
+proc pin_groups {pins span} {
+  set todo [list [lmap pin $pins {list $pin {*}[pin_centre [sta::sta_to_db_pin $pin]]}]]
+  set groups {}
+  while {[llength $todo]} {
+    set group [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    set xs [lmap point $group {lindex $point 1}]
+    set ys [lmap point $group {lindex $point 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$dx + $dy <= $span || [llength $group] == 1} {
+      lappend groups $group
+      continue
+    }
+    set sorted [lsort -real -index [expr {$dx >= $dy ? 1 : 2}] $group]
+    set half [expr {[llength $sorted] / 2}]
+    lappend todo [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+  }
+  return $groups
+}
+
+# Split the clock nets whose loads are over the target slew. A net driven
+# from a port gets a clock buffer beside the port; a driver that is not
+# the largest clock buffer is upsized; otherwise the loads over the target
+# are grouped by place and each group goes onto a clock buffer halfway
+# from the driver to the group's centre, so that each half of the wire
+# sees a quarter of its RC. After each pass the netlist is timed again
+# with the new and changed nets estimated. Returns the buffers added, the
+# drivers upsized, the routed nets whose loads changed and the new nets.
+proc split_clock_nets {spef target span passes} {
+  set block [ord::get_db_block]
+  set added 0
+  set resized 0
+  set changed {}
+  set new {}
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set nets [clock_slew_nets $target]
+    if {![dict size $nets]} {
+      break
+    }
+    # Upsize first: a resize leaves parasitics pending, and the insertion
+    # then refuses the netlist (EST-0104) until they are estimated again.
+    set splits {}
+    dict for {name over} $nets {
+      set driver [net_driver [lindex $over 0]]
+      if {$driver ne ""} {
+        set cell [get_cells -of_objects $driver]
+        if {![string match "${::clock_buffer}*" [get_property $cell ref_name]]} {
+          set larger [larger_cell [get_property $cell ref_name]]
+          if {$larger ne ""} {
+            replace_cell $cell $larger
+            incr resized
+            continue
+          }
+        }
+      }
+      dict set splits $name $over
+    }
+    estimate_parasitics -placement
+    dict for {name over} $splits {
+      set driver [net_driver [lindex $over 0]]
+      if {$driver eq ""} {
+        set port [$block findBTerm $name]
+        if {$port eq "NULL"} {
+          error "split_clock_nets: net $name has neither a driver nor a port"
+        }
+        set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+        set groups [list [lmap pin $loads {list $pin}]]
+        lassign [pin_centre $port] x y
+        set points [list [list $x $y]]
+      } else {
+        lassign [pin_centre [sta::sta_to_db_pin $driver]] driver_x driver_y
+        set groups [pin_groups $over $span]
+        set points {}
+        foreach group $groups {
+          set x 0.0
+          set y 0.0
+          foreach point $group {
+            set x [expr {$x + [lindex $point 1] / [llength $group]}]
+            set y [expr {$y + [lindex $point 2] / [llength $group]}]
+          }
+          lappend points [list [expr {0.5 * ($driver_x + $x)}] [expr {0.5 * ($driver_y + $y)}]]
+        }
+      }
+      foreach group $groups point $points {
+        set group_pins [lmap member $group {lindex $member 0}]
+        insert_buffer -buffer_cell $::clock_buffer -net [get_nets $name] -load_pins $group_pins \
+          -location $point -buffer_name eco_clock_$added -net_name eco_clock_net_$added
+        # the insertion may name the net otherwise; take it from a load
+        set net [sta::sta_to_db_net [get_nets -of_objects [lindex $group_pins 0]]]
+        $net setSigType CLOCK
+        dict set new [$net getName] 1
+        incr added
+      }
+      # the new nets have no extracted wires; a routed net that lost loads
+      # must not keep its old ones
+      if {![dict exists $new $name]} {
+        lappend changed $name
+      }
+    }
+    detailed_placement
+    read_hybrid_parasitics $spef [lsort -unique $changed] [dict keys $new]
+    puts "clock split pass $pass: [dict size $nets] nets over $target ps, $added buffers, $resized drivers upsized"
+  }
+  return [list $added $resized [lsort -unique $changed] [dict keys $new]]
+}
+
 if {$step eq "route"} {
   # Route the cells step's layout again from the start. A route of the
   # changed nets alone lost wires: this OpenROAD's detailed router, given
@@ -368,6 +643,30 @@ if {$step eq "repair"} {
     set_global_routing_layer_adjustment $layers $adjustment
   }
   global_route -start_incremental
+
+  # Clock-tree slew first, since the split moves the sinks' arrivals and
+  # hold below is timed on them. Legalization must be set up before a
+  # buffer goes in, and the insertion wants estimated parasitics (EST-0104);
+  # the routed extraction is then read back over the estimate.
+  lassign [clock_slew_figures $clock_slew_limit] clock_over clock_pins clock_worst
+  set clock_before [format "%d of %d tree inputs over %d ps, worst %.1f ps, extracted" \
+    $clock_over $clock_pins $clock_slew_limit $clock_worst]
+  puts "repair: clock slew $clock_before"
+  free_hold_cells
+  detailed_placement
+  estimate_parasitics -placement
+  foreach corner [list $slow_corner $fast_corner] {
+    read_spef -corner $corner $out_dir/6_eco_routed.spef
+  }
+  lassign [split_clock_nets $out_dir/6_eco_routed.spef $clock_split_target $clock_split_span \
+             $clock_split_passes] clock_buffers clock_resized clock_nets clock_new_nets
+  lassign [clock_slew_figures $clock_slew_limit] clock_over clock_pins clock_worst
+  set clock_after [format "%d of %d tree inputs over %d ps, worst %.1f ps, changed nets estimated" \
+    $clock_over $clock_pins $clock_slew_limit $clock_worst]
+  set clock_split_lines [clock_lines]
+  puts "repair: clock split $clock_buffers buffers, $clock_resized drivers upsized, [llength $clock_nets] routed nets changed; $clock_after"
+  puts [join $clock_split_lines \n]
+  puts [join [slack_lines] \n]
 
   set_max_transition $eco_repair_slew_target [current_design]
   set resized [upsize_slew_drivers]
@@ -515,6 +814,11 @@ if {$step eq "repair"} {
     [lmap line $before_lines {string map {setup_ routed_setup_ hold_ routed_hold_} $line}] \
     [list \
       [format "%-22s %d of %d" marker_nets_ripped $ripped [llength $marked]] \
+      [format "%-22s %s" clock_slew_before $clock_before] \
+      [format "%-22s %d buffers, %d drivers upsized, %d routed nets changed" clock_split \
+         $clock_buffers $clock_resized [llength $clock_nets]] \
+      [format "%-22s %s" clock_slew_after $clock_after] \
+      {*}[lmap line $clock_split_lines {string cat "split_" $line}] \
       [format "%-22s %d at %d endpoints" hold_cells $delay_cells [dict size $hold_needs]] \
       [format "%-22s %s" hold_ports_left [expr {[llength $port_ends] ? $port_ends : "none"}]] \
       [format "%-22s %d" hold_tile_inputs $tile_pin_needs] \
