@@ -78,15 +78,24 @@ set slew_buffer BUFx4f_ASAP7_75t_SL
 set eco_paths 3000
 
 # The kit's slew limit in ps on clock-tree pins, and the repair step's
-# split of long clock nets: the slew that it works to, below the limit for
+# split of long clock nets: the slew of a load that makes a net split, 5 ps
+# under the limit; the slew that the split works to, below the limit for
 # the route's difference from the estimate; the span in um (half
 # perimeter) of the loads that go onto one new buffer; and its passes. On
 # run 13's tree the nets over the limit were fifth-level nets of 106 to 191
-# um from one BUFx12f to 8 to 17 leaf buffers.
+# um from one BUFx12f to 8 to 17 leaf buffers. Nets under the limit keep
+# their wires: in run 15 a split of every net with a load over 45 ps also
+# moved the root's nets (clknet_0_clk at 47 ps) through the spine's densest
+# column beside the clock root, and the route ended with 98 markers there.
+# The split is off (no passes): in run 15 it raised flat timing's skew to
+# 103.4 ps at SS, and hold at FF missed by 10.7 ps behind split nets, whose
+# estimate puts their sinks early; the tile's own tree is over the limit
+# too. Runs 15 and 16 ran it with 3 passes.
 set clock_slew_limit 60
+set clock_split_trigger 55
 set clock_split_target 45
 set clock_split_span 30
-set clock_split_passes 3
+set clock_split_passes 0
 
 # leaf clusters: sinks and diameter in um. At the engine, clusters of 20
 # within 20 um gave 122 ps of skew and 273 ps of slew at some pins, against

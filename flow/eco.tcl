@@ -397,17 +397,25 @@ proc read_hybrid_parasitics {spef changed new} {
   file delete $filtered
 }
 
-# Input pins of the clock nets over a slew in ps, as a dict by net
-proc clock_slew_nets {target} {
+# Clock nets with an input pin over the trigger slew in ps, each with its
+# input pins over the target slew, as a dict by net
+proc clock_slew_nets {trigger target} {
   set found {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
     }
+    set worst 0.0
+    set over {}
     foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
-      if {[get_property $pin slew_max] > $target} {
-        dict lappend found [$net getName] $pin
+      set slew [get_property $pin slew_max]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $target} {
+        lappend over $pin
       }
+    }
+    if {$worst > $trigger} {
+      dict set found [$net getName] $over
     }
   }
   return $found
@@ -457,7 +465,8 @@ proc pin_groups {pins span} {
   return $groups
 }
 
-# Split the clock nets whose loads are over the target slew. A net driven
+# Split the clock nets with a load over the trigger slew, taking their loads
+# over the target slew onto new buffers. A net driven
 # from a port gets a clock buffer beside the port; a driver that is not
 # the largest clock buffer is upsized; otherwise the loads over the target
 # are grouped by place and each group goes onto a clock buffer halfway
@@ -465,14 +474,14 @@ proc pin_groups {pins span} {
 # sees a quarter of its RC. After each pass the netlist is timed again
 # with the new and changed nets estimated. Returns the buffers added, the
 # drivers upsized, the routed nets whose loads changed and the new nets.
-proc split_clock_nets {spef target span passes} {
+proc split_clock_nets {spef trigger target span passes} {
   set block [ord::get_db_block]
   set added 0
   set resized 0
   set changed {}
   set new {}
   for {set pass 1} {$pass <= $passes} {incr pass} {
-    set nets [clock_slew_nets $target]
+    set nets [clock_slew_nets $trigger $target]
     if {![dict size $nets]} {
       break
     }
@@ -538,7 +547,7 @@ proc split_clock_nets {spef target span passes} {
     }
     detailed_placement
     read_hybrid_parasitics $spef [lsort -unique $changed] [dict keys $new]
-    puts "clock split pass $pass: [dict size $nets] nets over $target ps, $added buffers, $resized drivers upsized"
+    puts "clock split pass $pass: [dict size $nets] nets over $trigger ps, $added buffers, $resized drivers upsized"
   }
   return [list $added $resized [lsort -unique $changed] [dict keys $new]]
 }
@@ -647,26 +656,34 @@ if {$step eq "repair"} {
   # Clock-tree slew first, since the split moves the sinks' arrivals and
   # hold below is timed on them. Legalization must be set up before a
   # buffer goes in, and the insertion wants estimated parasitics (EST-0104);
-  # the routed extraction is then read back over the estimate.
+  # the routed extraction is then read back over the estimate. With no
+  # passes set the step leaves the tree as it is.
   lassign [clock_slew_figures $clock_slew_limit] clock_over clock_pins clock_worst
   set clock_before [format "%d of %d tree inputs over %d ps, worst %.1f ps, extracted" \
     $clock_over $clock_pins $clock_slew_limit $clock_worst]
   puts "repair: clock slew $clock_before"
-  free_hold_cells
-  detailed_placement
-  estimate_parasitics -placement
-  foreach corner [list $slow_corner $fast_corner] {
-    read_spef -corner $corner $out_dir/6_eco_routed.spef
+  set clock_buffers 0
+  set clock_resized 0
+  set clock_nets {}
+  set clock_after "not split"
+  set clock_split_lines {}
+  if {$clock_split_passes > 0} {
+    free_hold_cells
+    detailed_placement
+    estimate_parasitics -placement
+    foreach corner [list $slow_corner $fast_corner] {
+      read_spef -corner $corner $out_dir/6_eco_routed.spef
+    }
+    lassign [split_clock_nets $out_dir/6_eco_routed.spef $clock_split_trigger $clock_split_target \
+               $clock_split_span $clock_split_passes] clock_buffers clock_resized clock_nets clock_new_nets
+    lassign [clock_slew_figures $clock_slew_limit] clock_over clock_pins clock_worst
+    set clock_after [format "%d of %d tree inputs over %d ps, worst %.1f ps, changed nets estimated" \
+      $clock_over $clock_pins $clock_slew_limit $clock_worst]
+    set clock_split_lines [lmap line [clock_lines] {format "split_%s" $line}]
+    puts "repair: clock split $clock_buffers buffers, $clock_resized drivers upsized, [llength $clock_nets] routed nets changed; $clock_after"
+    puts [join $clock_split_lines \n]
+    puts [join [slack_lines] \n]
   }
-  lassign [split_clock_nets $out_dir/6_eco_routed.spef $clock_split_target $clock_split_span \
-             $clock_split_passes] clock_buffers clock_resized clock_nets clock_new_nets
-  lassign [clock_slew_figures $clock_slew_limit] clock_over clock_pins clock_worst
-  set clock_after [format "%d of %d tree inputs over %d ps, worst %.1f ps, changed nets estimated" \
-    $clock_over $clock_pins $clock_slew_limit $clock_worst]
-  set clock_split_lines [clock_lines]
-  puts "repair: clock split $clock_buffers buffers, $clock_resized drivers upsized, [llength $clock_nets] routed nets changed; $clock_after"
-  puts [join $clock_split_lines \n]
-  puts [join [slack_lines] \n]
 
   set_max_transition $eco_repair_slew_target [current_design]
   set resized [upsize_slew_drivers]
@@ -818,7 +835,7 @@ if {$step eq "repair"} {
       [format "%-22s %d buffers, %d drivers upsized, %d routed nets changed" clock_split \
          $clock_buffers $clock_resized [llength $clock_nets]] \
       [format "%-22s %s" clock_slew_after $clock_after] \
-      {*}[lmap line $clock_split_lines {string cat "split_" $line}] \
+      {*}$clock_split_lines \
       [format "%-22s %d at %d endpoints" hold_cells $delay_cells [dict size $hold_needs]] \
       [format "%-22s %s" hold_ports_left [expr {[llength $port_ends] ? $port_ends : "none"}]] \
       [format "%-22s %d" hold_tile_inputs $tile_pin_needs] \

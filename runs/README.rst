@@ -180,3 +180,12 @@ are given once the stage that measures them has run.
      - 0 gcells
      - 0 router markers after the trim (1 before), 0 LVS shorts, 0 DRC markers
      - 7,921 um2 of cells, 66,546 instances, 8.8% SLVT
+   * - `15 <15_engine_clock_split.rst>`_
+     - sae_engine
+     - repair on run 11's routed database with the clock tree's nets over 45 ps split ahead of hold repair, the touched nets routed; trim, swaps and GDS on a layout with markers; no ``signoff run``
+     - -1,200.1 before the swaps, at a net in the markers' strip
+     - not read
+     - not read
+     - 0 gcells
+     - 98 router markers around the clock root, 56 after the trim
+     - not read
