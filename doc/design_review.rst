@@ -168,8 +168,14 @@ lock,design,bench``) on the RTL of the commit that the README names.
        12), 89.7 ps and the same in runs 13 and 14, with 192 of the
        engine's 9,523 tree pins over 60 ps at SS; splitting the long tree
        nets on the ECO database in two passes left none over 60 ps by the
-       placement estimate, not routed (run 14); tile clocks check passed
-       (run 06)
+       placement estimate, not routed (run 14); the split in the repair
+       step, routed, left 98 router markers beside the clock root, and
+       flat timing on that layout read 103.4 ps of skew, hold -10.7 ps at
+       FF behind split nets and 75.4 ps of slew inside the tile's own tree
+       (run 15); on nets over 55 ps only the route was clean, skew
+       91.3 ps, and a split buffer's input read 77.7 ps against the
+       estimate's 54.6 ps (run 16); the split is off in the flow; tile clocks
+       check passed (run 06)
    * - R13
      - medium
      - Tiles on the die edge leave no rows for the port buffers.

@@ -189,3 +189,12 @@ are given once the stage that measures them has run.
      - 0 gcells
      - 98 router markers around the clock root, 56 after the trim
      - not read
+   * - `16 <16_engine_clock_split_55.rst>`_
+     - sae_engine
+     - repair on run 11's routed database with the clock tree's nets over 55 ps split ahead of hold repair, the touched nets routed, the grid's via stacks under the route's 2 markers removed, flavour swaps; GDS; flat timing, no ``signoff run``
+     - +5.5 after the swaps; -18.9 before them
+     - 0
+     - -0.8 ps at SS on one endpoint and +0.4 ps at FF in flat timing, func
+     - 0 gcells
+     - 0 router markers after the trim (2 before)
+     - 7,950 um2 of cells, 66,657 instances

@@ -49,9 +49,19 @@ hold check leaves out and the other port reference that flat timing takes.
 Flat timing's hold now passes in every mode (+5.5 ps at FF, -4.9 ps in run
 13). Its one miss is the clock tree's slew: 127.0 ps at SS at a leaf
 buffer's input, where 60 ps is the limit, on long fifth-level nets of run
-09's tree. A trial that splits those nets on the ECO database, in two
-passes, left no tree input over 60 ps by the placement estimate; it has not
-been routed. No
+09's tree. A split of those nets in the repair step, ahead of its hold
+repair, was routed in runs 15 and 16. On every net over 45 ps it moved the
+root's nets too, and the route left 98 markers beside the clock root (run
+15). Flat timing on that layout found three more problems: the tile's own
+tree is over the limit (75.4 ps at SS at a leaf buffer's input, hidden
+until then by the engine's 127.0 ps), skew rose to 103.4 ps, and hold at FF
+missed by 10.7 ps behind split nets, which the repair timed with their
+placement estimate. Run 16 took only nets over 55 ps, left the root's nets alone and routed
+with 2 markers (removed by the trim); flat timing there reads skew 91.3 ps
+and hold -0.8 ps at SS on one endpoint, and the worst tree pin is a split
+buffer's input at 77.7 ps, which the split's estimate had put at 54.6 ps
+or less. The split is off in the flow, which
+builds run 14's layout. No
 release has been made: the release build (one `make signoff` and `make
 handoff` from an empty `build/` on a clean checkout) was not run, so the
 figures below come from the runs named in the table.
@@ -75,7 +85,7 @@ figures below come from the runs named in the table.
 | Engine clock insertion and skew, SS | 595 ps, 100 ps over every flop and SRAM | flat: 415.8 to 505.5 ps, 89.7 ps of skew over 48,803 flops and SRAMs; sign-off's clocks check (latency, skew, port skew, clock-pin slew) passes, 38 of 38 | `scripts/flat_timing`, `signoff run`, run 14 | met |
 | Engine setup, every mode and corner | no negative slack | +16.6 ps at SS, in sign-off and in flat timing | run 14 | met |
 | Engine hold, every mode and corner | no negative slack | sign-off: +7.7 ps at FF, every mode passes; flat timing: +5.5 ps at FF (-4.9 ps in run 13, on the update inputs into u_tile_4) | run 14 | met |
-| Engine clock-tree slew | 60 ps | sign-off's clock-pin slew items pass (42.0 ps at TT); flat timing reads 127.0 ps at SS at a leaf buffer's input, 100 um from its driver, with 192 of the engine's 9,523 tree pins over in run 13 on the same tree (run 09's); splitting the long nets in two passes left none over by the placement estimate (worst 43.4 ps), not routed | runs 13 and 14 | open |
+| Engine clock-tree slew | 60 ps | sign-off's clock-pin slew items pass (42.0 ps at TT); flat timing reads 127.0 ps at SS at a leaf buffer's input, 100 um from its driver, with 192 of the engine's 9,523 tree pins over in run 13 on the same tree (run 09's); the tile's own tree reads 75.4 ps at SS at a leaf buffer's input; a split of the long engine nets, routed, left 98 markers (run 15); on nets over 55 ps the route was clean but a split buffer's input reads 77.7 ps (run 16) | runs 13 to 16 | open |
 | Engine signal slew | 320 ps | no pin over in any mode or corner | run 14 | met |
 | Engine routing, DRC, LVS | clean | 0 router markers after 1 of the grid's via stacks was removed, LVS passes, DRC passes on the 212 windows that sign-off samples | run 14 | met |
 | Static IR drop, engine | 1.9% share | VDD 4.63 mV (0.73%) and VSS 4.30 mV (0.68%), on 134.2 mW for the accumulate pass (an estimate, the SRAM's power is not modelled) | run 14 | met |
