@@ -1,4 +1,4 @@
-# Physical flow: synthesis to placement for sae_tile and sae_engine
+# Physical flow of sae_tile and sae_engine: synthesis to GDS, sign-off and hand-off
 
 THREADS ?= 4
 
@@ -27,7 +27,7 @@ $(TILE)/5_cts.odb: private override THREADS = 10
 $(TILE)/6_route.odb $(TILE)/6_final.gds: private override THREADS = 8
 $(ENGINE)/2_floorplan.odb $(ENGINE)/3_pdn.odb $(ENGINE)/4_1_gpl.odb $(ENGINE)/4_2_stitch.odb: private override THREADS = 8
 $(ENGINE)/4_place.odb $(ENGINE)/5_cts.odb: private override THREADS = 8
-$(ENGINE)/6_route.odb $(ENGINE)/6_eco_cells.odb $(ENGINE)/6_eco_routed.odb $(ENGINE)/6_eco.odb $(ENGINE)/6_final.gds: private override THREADS = 12
+$(ENGINE)/6_route.odb $(ENGINE)/6_eco_cells.odb $(ENGINE)/6_eco_routed.odb $(ENGINE)/6_eco_rerouted.odb $(ENGINE)/6_eco.odb $(ENGINE)/6_final.gds: private override THREADS = 12
 $(ENGINE)/6_route.spef $(ENGINE)/6_eco_trimmed.spef $(ENGINE)/6_eco_trimmed.odb: private override THREADS = 8
 $(ENGINE)/reports/6_eco_hold_shift.txt $(ENGINE)/reports/6_eco_hold_capture.txt: private override THREADS = 2
 
@@ -181,7 +181,8 @@ $(ENGINE)/6_route.odb: $(ENGINE)/5_cts.odb flow/route.tcl flow/congestion_image.
 
 # ECO on the main route's database: extract, list the scan modes' hold
 # misses, swap flavours and put in the cells on the extracted wires, route
-# the nets that these touched and those in the route's markers, take out
+# the nets that these touched and those in the route's markers, route the
+# nets in the markers left once more, take out
 # the grid's vias under the markers left, extract again, and swap flavours
 # on the final wires
 ECO_MODES := shift capture
@@ -199,7 +200,10 @@ $(ENGINE)/6_eco_cells.odb: $(ENGINE)/6_route.spef $(ECO_LISTS) flow/eco.tcl $(BA
 $(ENGINE)/6_eco_routed.odb: $(ENGINE)/6_eco_cells.odb
 	LEVEL=sae_engine STEP=route $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_eco_route.log
 
-$(ENGINE)/6_eco_trimmed.odb: $(ENGINE)/6_eco_routed.odb
+$(ENGINE)/6_eco_rerouted.odb: $(ENGINE)/6_eco_routed.odb
+	LEVEL=sae_engine STEP=reroute $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_eco_reroute.log
+
+$(ENGINE)/6_eco_trimmed.odb: $(ENGINE)/6_eco_rerouted.odb
 	LEVEL=sae_engine STEP=trim $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_eco_trim.log
 
 $(ENGINE)/6_eco_trimmed.spef: $(ENGINE)/6_eco_trimmed.odb

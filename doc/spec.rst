@@ -541,7 +541,7 @@ on M6. The engine adds M5 straps over the SRAMs' M4 supply pins, M7 straps
 across the die, and M8 and M9 straps fed from a bump array at 50 um pitch,
 with bump columns over the two SRAM columns. In the spine, each M2 rail
 meets every M5 strap of its net through a via stack. Where the router leaves
-a signal wire too close to a stack's M3 pad, the ECO's repair step removes
+a signal wire too close to a stack's M3 pad, the ECO's trim step removes
 that stack, and the rail keeps the stacks at the next straps of its net,
 1.35 um away. The static drop is 3% per rail at 1.25 times the accumulate
 pass's power, so 2.4% at the measured power, shared as 0.5% in the tile and

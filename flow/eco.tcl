@@ -1009,14 +1009,47 @@ proc check_marker_areas {markers report} {
   return [list $left [expr {[dict size $found] - $left}]]
 }
 
+if {$step eq "reroute"} {
+  # A second round for the route's markers: their signal nets lose their
+  # wires and the router lays them again on their guides, holding every
+  # other wire. On run 09's route the ECO's route left 79 markers, 70 of
+  # them within 2 um of the main route's own, whose nets it had laid again
+  # (run 17). With no marker the round keeps the route as it is.
+  read_db $out_dir/6_eco_routed.odb
+  read_corners
+  set_wires
+  set start [clock seconds]
+  set marked [marker_nets $reports/6_eco_drc.rpt]
+  set ripped [rip_nets $marked]
+  puts "reroute: [llength $marked] nets in the route's markers, $ripped taken off"
+  if {$ripped} {
+    detailed_route -output_drc $reports/6_eco_reroute_drc.rpt {*}$droute_args($level)
+    set drc_count [drt::detailed_route_num_drvs]
+  } else {
+    file copy -force $reports/6_eco_drc.rpt $reports/6_eco_reroute_drc.rpt
+    set drc_count [llength [router_markers $reports/6_eco_reroute_drc.rpt]]
+  }
+  set left [unrouted_nets]
+  write_db $out_dir/6_eco_rerouted.odb
+  write_report 6_eco_reroute.rpt [list \
+    [format "%-22s %d of %d" nets_rerouted $ripped [llength $marked]] \
+    [format "%-22s %d" nets_without_wires $left] \
+    [format "%-22s %d" drc_violations $drc_count] \
+    [format "%-22s %d s" run_time [expr {[clock seconds] - $start}]]]
+  if {$left} {
+    error "$left nets without wires after the ECO's second round"
+  }
+  exit
+}
+
 if {$step eq "trim"} {
   # Take out the grid's vias under the ECO route's markers, then check
   # the trimmed layout round each marker. The checker keeps the copy of the
   # layout that it first reads, so it must not run before the trim, nor in
   # the route's session.
-  read_db $out_dir/6_eco_routed.odb
+  read_db $out_dir/6_eco_rerouted.odb
   set start [clock seconds]
-  set markers [router_markers $reports/6_eco_drc.rpt]
+  set markers [router_markers $reports/6_eco_reroute_drc.rpt]
   lassign [trim_grid_vias $markers] stacks shapes
   write_db $out_dir/6_eco_trimmed.odb
   lassign [check_marker_areas $markers $reports/6_eco_trim_drc.rpt] left other
