@@ -1,4 +1,4 @@
-# Physical flow of sae_tile and sae_engine: synthesis to GDS, sign-off and hand-off
+# Physical flow: synthesis to placement for sae_tile and sae_engine
 
 THREADS ?= 4
 
@@ -27,8 +27,9 @@ $(TILE)/5_cts.odb: private override THREADS = 10
 $(TILE)/6_route.odb $(TILE)/6_final.gds: private override THREADS = 8
 $(ENGINE)/2_floorplan.odb $(ENGINE)/3_pdn.odb $(ENGINE)/4_1_gpl.odb $(ENGINE)/4_2_stitch.odb: private override THREADS = 8
 $(ENGINE)/4_place.odb $(ENGINE)/5_cts.odb: private override THREADS = 8
-$(ENGINE)/6_route.odb $(ENGINE)/6_eco_cells.odb $(ENGINE)/6_eco_routed.odb $(ENGINE)/6_eco_rerouted.odb $(ENGINE)/6_eco.odb $(ENGINE)/6_final.gds: private override THREADS = 12
-$(ENGINE)/6_route.spef $(ENGINE)/6_eco_trimmed.spef $(ENGINE)/6_eco_trimmed.odb: private override THREADS = 8
+$(ENGINE)/6_route.odb $(ENGINE)/6_eco_cells.odb $(ENGINE)/6_eco_routed.odb $(ENGINE)/6_eco.odb $(ENGINE)/6_final.gds: private override THREADS = 12
+$(ENGINE)/6_repair_cells.odb $(ENGINE)/6_repair_routed.odb $(ENGINE)/6_repair.odb: private override THREADS = 12
+$(ENGINE)/6_route.spef $(ENGINE)/6_eco_routed.spef $(ENGINE)/6_repair_trimmed.spef $(ENGINE)/6_repair_trimmed.odb: private override THREADS = 8
 $(ENGINE)/reports/6_eco_hold_shift.txt $(ENGINE)/reports/6_eco_hold_capture.txt: private override THREADS = 2
 
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -170,7 +171,7 @@ $(ENGINE)/reports/check_floorplan.rpt: $(ENGINE)/4_place.odb scripts/check_floor
 .PHONY: engine-cts engine-route engine-eco engine-final
 engine-cts: $(ENGINE)/5_cts.odb
 engine-route: $(ENGINE)/6_route.odb
-engine-eco: $(ENGINE)/6_eco.odb
+engine-eco: $(ENGINE)/6_repair.odb
 engine-final: $(ENGINE)/6_final.gds
 
 $(ENGINE)/5_cts.odb: $(ENGINE)/4_place.odb $(TILE_LIBS) flow/cts.tcl $(BACKEND) $(ENGINE_SDC)
@@ -179,12 +180,8 @@ $(ENGINE)/5_cts.odb: $(ENGINE)/4_place.odb $(TILE_LIBS) flow/cts.tcl $(BACKEND) 
 $(ENGINE)/6_route.odb: $(ENGINE)/5_cts.odb flow/route.tcl flow/congestion_image.py $(BACKEND) $(ENGINE_SDC)
 	LEVEL=sae_engine $(OPENROAD) flow/route.tcl 2>&1 | tee $(ENGINE)/logs/6_route.log
 
-# ECO on the main route's database: extract, list the scan modes' hold
-# misses, swap flavours and put in the cells on the extracted wires, route
-# the nets that these touched and those in the route's markers, route the
-# nets in the markers left once more, take out
-# the grid's vias under the markers left, extract again, and swap flavours
-# on the final wires
+# ECO: extract, list the scan modes' hold misses, put in cells, route the
+# result, extract again, and swap flavours on the final wires
 ECO_MODES := shift capture
 ECO_LISTS := $(foreach mode,$(ECO_MODES),$(ENGINE)/reports/6_eco_hold_$(mode).txt)
 
@@ -200,22 +197,37 @@ $(ENGINE)/6_eco_cells.odb: $(ENGINE)/6_route.spef $(ECO_LISTS) flow/eco.tcl $(BA
 $(ENGINE)/6_eco_routed.odb: $(ENGINE)/6_eco_cells.odb
 	LEVEL=sae_engine STEP=route $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_eco_route.log
 
-$(ENGINE)/6_eco_rerouted.odb: $(ENGINE)/6_eco_routed.odb
-	LEVEL=sae_engine STEP=reroute $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_eco_reroute.log
+$(ENGINE)/6_eco_routed.spef: $(ENGINE)/6_eco_routed.odb
+	LEVEL=sae_engine STEP=extract ECO_DB=6_eco_routed $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_eco_routed_extract.log
 
-$(ENGINE)/6_eco_trimmed.odb: $(ENGINE)/6_eco_rerouted.odb
-	LEVEL=sae_engine STEP=trim $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_eco_trim.log
-
-$(ENGINE)/6_eco_trimmed.spef: $(ENGINE)/6_eco_trimmed.odb
-	LEVEL=sae_engine STEP=extract ECO_DB=6_eco_trimmed $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_eco_trimmed_extract.log
-
-$(ENGINE)/6_eco.odb: $(ENGINE)/6_eco_trimmed.spef flow/eco.tcl $(BACKEND) $(ENGINE_SDC)
+$(ENGINE)/6_eco.odb: $(ENGINE)/6_eco_routed.spef flow/eco.tcl $(BACKEND) $(ENGINE_SDC)
 	LEVEL=sae_engine STEP=swaps $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_eco.log
 	for mode in shift capture; do \
 	  LEVEL=sae_engine STEP=test_swaps MODE=$$mode $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_eco_$$mode.log || exit 1; \
 	done
 
-$(ENGINE)/6_final.gds: $(ENGINE)/6_eco.odb $(TILE)/6_final.gds flow/finish.tcl flow/layout_image.py $(BACKEND) $(ENGINE_SDC)
+# Repair on the routed database: last slew and hold fixes and the nets in
+# the route's markers, routed alone, the grid's vias under the markers that
+# this route leaves, then the swaps again on the new wires
+$(ENGINE)/6_repair_cells.odb: $(ENGINE)/6_eco.odb flow/eco.tcl $(BACKEND) $(ENGINE_SDC)
+	LEVEL=sae_engine STEP=repair $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_repair_cells.log
+
+$(ENGINE)/6_repair_routed.odb: $(ENGINE)/6_repair_cells.odb
+	LEVEL=sae_engine STEP=repair_route $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_repair_route.log
+
+$(ENGINE)/6_repair_trimmed.odb: $(ENGINE)/6_repair_routed.odb
+	LEVEL=sae_engine STEP=trim $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_repair_trim.log
+
+$(ENGINE)/6_repair_trimmed.spef: $(ENGINE)/6_repair_trimmed.odb
+	LEVEL=sae_engine STEP=extract ECO_DB=6_repair_trimmed $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_repair_extract.log
+
+$(ENGINE)/6_repair.odb: $(ENGINE)/6_repair_trimmed.spef flow/eco.tcl $(BACKEND) $(ENGINE_SDC)
+	LEVEL=sae_engine STEP=swaps ECO_ROUTED=6_repair_trimmed ECO_OUT=6_repair $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_repair.log
+	for mode in shift capture; do \
+	  LEVEL=sae_engine STEP=test_swaps MODE=$$mode ECO_ROUTED=6_repair_trimmed ECO_OUT=6_repair $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_repair_$$mode.log || exit 1; \
+	done
+
+$(ENGINE)/6_final.gds: $(ENGINE)/6_repair.odb $(TILE)/6_final.gds flow/finish.tcl flow/layout_image.py $(BACKEND) $(ENGINE_SDC)
 	LEVEL=sae_engine $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ENGINE)/logs/6_final.log
 
 $(ENGINE)/6_final.odb $(ENGINE)/6_final.def $(ENGINE)/6_final.v $(ENGINE)/6_final.spef: $(ENGINE)/6_final.gds

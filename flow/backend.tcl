@@ -41,21 +41,20 @@ set hold_cell HB2xp67_ASAP7_75t_R
 # kit's tables at light load)
 set hold_step 16
 set eco_passes 6
-# Hold margin in ps of the flavour swaps, in the ECO's cells step on the
-# main route's wires and again on the final wires. The tile's views hold
-# its late arcs, which the engine also takes as early ones, and flat timing
-# read tile-to-bank hold 8.7 to 11.8 ps worse than the views at the fast
-# corner on run 08's layout.
+# Hold is repaired to this slack in ps. The tile's views hold its late
+# arcs, which the engine also takes as early ones, and flat timing read
+# tile-to-bank hold 8.7 to 11.8 ps worse than the views at the fast corner
+# on run 08's layout.
 set eco_hold_margin 15
 # Scale of the tile views' arcs in hold sessions. A view holds one arc for
 # each pin, taken from the late path, and the engine times hold with it
 # too. On run 11's layout flat timing read the tile's clock-to-output 153 ps
 # at the fast corner where the view gives 171 ps.
 set tile_early_derate 0.88
-# Hold margin in ps of the ECO's delay cells, timed with the tiles' early
-# arcs scaled; the wires that the cells do not touch stay as extracted
-set eco_cell_hold_margin 5
-# Extra hold margin in ps at the tiles' inputs for the delay cells. On run
+# Hold margin in ps of the repair step on the routed database, timed with
+# the tiles' early arcs scaled
+set eco_repair_hold_margin 5
+# Extra hold margin in ps at the tiles' inputs in the repair step. On run
 # 12's layout flat timing read these pins 17 ps worse than the views: 9 to
 # 10 ps of OCV that the view's hold check leaves out, and 8.5 ps from the
 # reference register of the input ports.
@@ -63,18 +62,22 @@ set tile_pin_hold_margin 20
 # setup slack in ps that one delay cell at a tile input takes at the slow
 # corner, with room for the wire to it
 set hold_cell_setup_cost 50
-# slew in ps that the ECO's cells step works to, 30 ps under the kit's limit
-set eco_slew_target 290
+# slew in ps that the repair step works to, 30 ps under the kit's limit
+set eco_repair_slew_target 290
 # Hold margin in ps of the scan modes' flavour swaps on the final wires,
 # kept small because a swap there slows functional paths that no session
 # of that step times
 set eco_test_hold_margin 5
+# slew in ps that the ECO repairs to before its route, 60 ps under the
+# kit's limit of 320 ps. The worst pin of run 10 read 394 ps on the new
+# route where the old wires had kept it under the limit.
+set eco_slew_target 260
 # buffer for a net whose driver has no larger size, in the fastest flavour
 # as it lands on timed paths
 set slew_buffer BUFx4f_ASAP7_75t_SL
 set eco_paths 3000
 
-# The kit's slew limit in ps on clock-tree pins, and the ECO's
+# The kit's slew limit in ps on clock-tree pins, and the repair step's
 # split of long clock nets: the slew of a load that makes a net split, 5 ps
 # under the limit; the slew that the split works to, below the limit for
 # the route's difference from the estimate; the span in um (half

@@ -5,8 +5,9 @@ source flow/backend.tcl
 
 set step $::env(STEP)
 
-# routed database of the swaps and the database they write
-set eco_routed [expr {[info exists ::env(ECO_ROUTED)] ? $::env(ECO_ROUTED) : "6_eco_trimmed"}]
+# routed database of the swaps and the database they write: the ECO's route
+# or the repair's
+set eco_routed [expr {[info exists ::env(ECO_ROUTED)] ? $::env(ECO_ROUTED) : "6_eco_routed"}]
 set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "6_eco"}]
 
 # Extract the routed wires in a session of their own, one rule set for both
@@ -382,12 +383,12 @@ proc append_spef_nets {estimate out nets} {
 # buffers just put in stay untimed.
 proc read_hybrid_parasitics {spef changed new} {
   sta::network_changed_non_sdc
-  set estimate [file join $::out_dir 6_eco_estimate.spef]
+  set estimate [file join $::out_dir 6_repair_estimate.spef]
   estimate_parasitics -placement -spef_file $estimate
-  set filtered [file join $::out_dir 6_eco_filtered.spef]
+  set filtered [file join $::out_dir 6_repair_filtered.spef]
   filter_spef $spef $filtered $changed
   foreach corner [list $::slow_corner $::fast_corner] {
-    set merged [file join $::out_dir 6_eco_hybrid_$corner.spef]
+    set merged [file join $::out_dir 6_repair_hybrid_$corner.spef]
     file copy -force $filtered $merged
     append_spef_nets [file rootname $estimate]_$corner.spef $merged [concat $changed $new]
     read_spef -corner $corner $merged
@@ -544,11 +545,41 @@ proc split_clock_nets {spef trigger target span passes} {
         lappend changed $name
       }
     }
-    detailed_placement -incremental
+    detailed_placement
     read_hybrid_parasitics $spef [lsort -unique $changed] [dict keys $new]
     puts "clock split pass $pass: [dict size $nets] nets over $trigger ps, $added buffers, $resized drivers upsized"
   }
   return [list $added $resized [lsort -unique $changed] [dict keys $new]]
+}
+
+if {$step eq "route"} {
+  # Route the cells step's layout again from the start. A route of the
+  # changed nets alone lost wires: this OpenROAD's detailed router, given
+  # guides for only those nets, wrote 35,766 held nets back without their
+  # wires (run 10).
+  read_db $out_dir/6_eco_cells.odb
+  read_corners
+  set_wires
+  set start [clock seconds]
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  foreach {layers adjustment} $layer_adjustments($level) {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+  global_route -congestion_iterations $congestion_rounds($level) {*}$congestion_args($level) \
+    -congestion_report_file $reports/6_eco_congestion.rpt
+  detailed_route -output_drc $reports/6_eco_drc.rpt {*}$droute_args($level)
+  set drc_count [drt::detailed_route_num_drvs]
+  write_db $out_dir/6_eco_routed.odb
+  write_report 6_eco_route.rpt [list \
+    [format "%-22s %d gcells" overflow [congestion_count $reports/6_eco_congestion.rpt]] \
+    [format "%-22s %d" drc_violations $drc_count] \
+    [format "%-22s %d s" run_time [expr {[clock seconds] - $start}]]]
+  exit
 }
 
 # Wires of a list of nets taken off, so that the router lays them again
@@ -593,29 +624,18 @@ proc marker_nets {report} {
   return [dict keys $names]
 }
 
-# functional hold slack in ps at a pin, or nothing where it is untimed
-proc hold_slack {name} {
-  set pin [get_pins -quiet $name]
-  if {![llength $pin]} {
-    return {}
+if {$step eq "repair"} {
+  # Last fixes on the routed database: pins still over the slew limit, hold
+  # with the tiles' early arcs scaled, and the nets in the router's markers.
+  # Incremental global routing takes the wires off every net that the
+  # changes touch and gives them new guides; all other wires stay, and the
+  # router then lays only the nets without wires.
+  read_db $out_dir/6_eco.odb
+  read_corners
+  set_wires
+  foreach corner [list $slow_corner $fast_corner] {
+    read_spef -corner $corner $out_dir/6_eco_routed.spef
   }
-  set slack [get_property $pin slack_min]
-  if {![string is double -strict $slack] || abs($slack) > 1e6} {
-    return {}
-  }
-  return $slack
-}
-
-if {$step eq "cells"} {
-  # The ECO's changes on the main route's database, timed with its
-  # extraction: flavour swaps, which keep every wire, then the cells that
-  # move or come in (slew fixes, hold delay cells) and the nets in the
-  # router's markers. Incremental global routing takes the wires off every
-  # net that these touch and gives them new guides; all other wires stay,
-  # and the route step lays only the nets without wires. A full route of the
-  # result took 7,007 to 7,841 s in runs 09 to 11; the repair's route of 409
-  # to 671 nets took 5,826 to 5,937 s in runs 13 and 14.
-  read_routed 6_route
   read_flow_constraints
   derate_tile_views
   set start [clock seconds]
@@ -623,30 +643,10 @@ if {$step eq "cells"} {
   set before_lines [slack_lines]
   puts [join $before_lines \n]
 
-  # the scan modes' misses, with their functional slack before the swaps
-  set test_ends {}
-  foreach mode {shift capture} {
-    set file [open $reports/6_eco_hold_$mode.txt]
-    foreach line [split [string trim [read $file]] \n] {
-      lassign $line name slack
-      if {$name ne "" && (![dict exists $test_ends $name] || $slack < [lindex [dict get $test_ends $name] 0])} {
-        dict set test_ends $name [list $slack [hold_slack $name]]
-      }
-    }
-    close $file
-  }
-
-  # swaps at the ECO's hold margin, before incremental routing starts, so
-  # that they touch no wire
-  set setup_swaps [swap_setup]
-  set hold_swaps [swap_hold]
-  set swap_lines [slack_lines]
-  puts [join $swap_lines \n]
-
   # take the marked nets off first, so that global routing sees their room
-  set marked [marker_nets $reports/6_route_drc.rpt]
+  set marked [marker_nets $reports/6_eco_drc.rpt]
   set ripped [rip_nets $marked]
-  puts "eco: [llength $marked] nets in the route's markers, $ripped taken off"
+  puts "repair: [llength $marked] nets in the route's markers, $ripped taken off"
 
   foreach {layers adjustment} $layer_adjustments($level) {
     set_global_routing_layer_adjustment $layers $adjustment
@@ -661,7 +661,7 @@ if {$step eq "cells"} {
   lassign [clock_slew_figures $clock_slew_limit] clock_over clock_pins clock_worst
   set clock_before [format "%d of %d tree inputs over %d ps, worst %.1f ps, extracted" \
     $clock_over $clock_pins $clock_slew_limit $clock_worst]
-  puts "eco: clock slew $clock_before"
+  puts "repair: clock slew $clock_before"
   set clock_buffers 0
   set clock_resized 0
   set clock_nets {}
@@ -669,23 +669,23 @@ if {$step eq "cells"} {
   set clock_split_lines {}
   if {$clock_split_passes > 0} {
     free_hold_cells
-    detailed_placement -incremental
+    detailed_placement
     estimate_parasitics -placement
     foreach corner [list $slow_corner $fast_corner] {
-      read_spef -corner $corner $out_dir/6_route.spef
+      read_spef -corner $corner $out_dir/6_eco_routed.spef
     }
-    lassign [split_clock_nets $out_dir/6_route.spef $clock_split_trigger $clock_split_target \
+    lassign [split_clock_nets $out_dir/6_eco_routed.spef $clock_split_trigger $clock_split_target \
                $clock_split_span $clock_split_passes] clock_buffers clock_resized clock_nets clock_new_nets
     lassign [clock_slew_figures $clock_slew_limit] clock_over clock_pins clock_worst
     set clock_after [format "%d of %d tree inputs over %d ps, worst %.1f ps, changed nets estimated" \
       $clock_over $clock_pins $clock_slew_limit $clock_worst]
     set clock_split_lines [lmap line [clock_lines] {format "split_%s" $line}]
-    puts "eco: clock split $clock_buffers buffers, $clock_resized drivers upsized, [llength $clock_nets] routed nets changed; $clock_after"
+    puts "repair: clock split $clock_buffers buffers, $clock_resized drivers upsized, [llength $clock_nets] routed nets changed; $clock_after"
     puts [join $clock_split_lines \n]
     puts [join [slack_lines] \n]
   }
 
-  set_max_transition $eco_slew_target [current_design]
+  set_max_transition $eco_repair_slew_target [current_design]
   set resized [upsize_slew_drivers]
 
   # Nets still over the target. A flop or gate that has no larger size
@@ -710,28 +710,12 @@ if {$step eq "cells"} {
     }
   }
 
-  # Delay cells in front of each endpoint under the margin. A scan-mode
-  # miss moves with the swaps as the functional slack at its endpoint did,
-  # and stands as listed where that is untimed.
-  set eco_hold_margin $eco_cell_hold_margin
+  # delay cells in front of each endpoint under the margin
+  set eco_hold_margin $eco_repair_hold_margin
   set hold_needs {}
   foreach miss [hold_misses] {
     lassign $miss name - slack
     if {![dict exists $hold_needs $name] || $slack < [dict get $hold_needs $name]} {
-      dict set hold_needs $name $slack
-    }
-  }
-  set test_needs 0
-  dict for {name test} $test_ends {
-    lassign $test slack before
-    set after [hold_slack $name]
-    if {$before ne "" && $after ne ""} {
-      set slack [expr {$slack + $after - $before}]
-    }
-    if {$slack < $eco_hold_margin && (![dict exists $hold_needs $name] || $slack < [dict get $hold_needs $name])} {
-      if {![dict exists $hold_needs $name]} {
-        incr test_needs
-      }
       dict set hold_needs $name $slack
     }
   }
@@ -751,7 +735,7 @@ if {$step eq "cells"} {
     # read each path before the setup query below, which frees them
     foreach path_end [find_timing_paths -path_delay min -scenes $corner -to $tile_inputs \
                         -group_path_count $eco_paths -endpoint_path_count 1 \
-                        -slack_max [expr {$eco_cell_hold_margin + $tile_pin_hold_margin}]] {
+                        -slack_max [expr {$eco_repair_hold_margin + $tile_pin_hold_margin}]] {
       lappend tile_pin_slacks [get_full_name [get_property $path_end endpoint]] \
         [expr {[sta::time_sta_ui [$path_end slack]] - $tile_pin_hold_margin}]
     }
@@ -770,15 +754,12 @@ if {$step eq "cells"} {
       dict set hold_needs $name $slack
     }
   }
-  puts "eco: [dict size $hold_needs] hold endpoints, $test_needs of them from the scan modes alone, $tile_pin_needs tile inputs under the tile margin alone, [llength $tile_pins_short] short of setup slack"
+  puts "repair: [dict size $hold_needs] hold endpoints, $tile_pin_needs of them tile inputs under the tile margin alone, [llength $tile_pins_short] short of setup slack"
 
-  # Put in the cells and legalize; legalization must be set up before a
-  # buffer goes in, and the insertion wants estimated parasitics (EST-0104).
-  # Legalization is incremental: a full one turns the 20,555 cells that the
-  # clock-tree stage mirrored back to their rows' orientation, and
-  # incremental global routing then takes the wires off their 36,360 nets.
+  # put in the cells and legalize; legalization must be set up before a
+  # buffer goes in, and the insertion wants estimated parasitics (EST-0104)
   free_hold_cells
-  detailed_placement -incremental
+  detailed_placement
   estimate_parasitics -placement
   set delay_cells 0
   set port_ends {}
@@ -830,28 +811,24 @@ if {$step eq "cells"} {
       -location [list $x $y] -buffer_name eco_repair_slew_$slew_buffers -net_name eco_repair_slew_$slew_buffers
     incr slew_buffers
   }
-  detailed_placement -incremental
+  detailed_placement
   estimate_parasitics -placement
 
   # Upsize the new buffers where their own wires are too long for them. In
   # run 12 a BUFx4f drove 45 fF of wire to two tiles' resets at 482 ps.
   set buffers_resized [upsize_slew_drivers]
-  detailed_placement -incremental
+  detailed_placement
   check_placement
   estimate_parasitics -placement
   set slew_estimate [sta::max_slew_violation_count]
 
   # guides for the touched nets
-  global_route -end_incremental {*}$congestion_args($level) -congestion_report_file $reports/6_eco_congestion.rpt
+  global_route -end_incremental {*}$congestion_args($level) -congestion_report_file $reports/6_repair_congestion.rpt
   set unrouted [unrouted_nets]
-  write_db $out_dir/6_eco_cells.odb
-  puts "eco: $delay_cells delay cells at [dict size $hold_needs] endpoints, $resized drivers upsized, $slew_buffers slew buffers, $buffers_resized upsized after, $unrouted nets to route"
-  write_report 6_eco_cells.rpt [concat \
+  write_db $out_dir/6_repair_cells.odb
+  puts "repair: $delay_cells delay cells at [dict size $hold_needs] endpoints, $resized drivers upsized, $slew_buffers slew buffers, $buffers_resized upsized after, $unrouted nets to route"
+  write_report 6_repair_cells.rpt [concat \
     [lmap line $before_lines {string map {setup_ routed_setup_ hold_ routed_hold_} $line}] \
-    [list \
-      [format "%-22s %d to %s" setup_swaps $setup_swaps [lindex $flavours end]] \
-      [format "%-22s %d to %s" hold_swaps $hold_swaps $hold_flavour]] \
-    [lmap line $swap_lines {string map {setup_ swapped_setup_ hold_ swapped_hold_} $line}] \
     [list \
       [format "%-22s %d of %d" marker_nets_ripped $ripped [llength $marked]] \
       [format "%-22s %s" clock_slew_before $clock_before] \
@@ -861,37 +838,36 @@ if {$step eq "cells"} {
       {*}$clock_split_lines \
       [format "%-22s %d at %d endpoints" hold_cells $delay_cells [dict size $hold_needs]] \
       [format "%-22s %s" hold_ports_left [expr {[llength $port_ends] ? $port_ends : "none"}]] \
-      [format "%-22s %d" hold_scan_modes $test_needs] \
       [format "%-22s %d" hold_tile_inputs $tile_pin_needs] \
       [format "%-22s %s" hold_tile_inputs_left [expr {[llength $tile_pins_short] ? $tile_pins_short : "none"}]] \
       [format "%-22s %d" slew_upsized $resized] \
       [format "%-22s %d" slew_buffers $slew_buffers] \
       [format "%-22s %d" slew_upsized_after $buffers_resized] \
-      [format "%-22s %d pins over %d ps, estimated from placement" slew_left $slew_estimate $eco_slew_target] \
+      [format "%-22s %d pins over %d ps, estimated from placement" slew_left $slew_estimate $eco_repair_slew_target] \
       [format "%-22s %d" nets_to_route $unrouted] \
       [format "%-22s %d s" run_time [expr {[clock seconds] - $start}]]]]
   exit
 }
 
-if {$step eq "route"} {
+if {$step eq "repair_route"} {
   # Route the nets without wires. The router holds every net that has its
   # wires in its first three rounds and then repairs its markers as usual.
-  read_db $out_dir/6_eco_cells.odb
+  read_db $out_dir/6_repair_cells.odb
   read_corners
   set_wires
   set start [clock seconds]
   set unrouted [unrouted_nets]
-  detailed_route -output_drc $reports/6_eco_drc.rpt {*}$droute_args($level)
+  detailed_route -output_drc $reports/6_repair_drc.rpt {*}$droute_args($level)
   set drc_count [drt::detailed_route_num_drvs]
   set left [unrouted_nets]
-  write_db $out_dir/6_eco_routed.odb
-  write_report 6_eco_route.rpt [list \
+  write_db $out_dir/6_repair_routed.odb
+  write_report 6_repair_route.rpt [list \
     [format "%-22s %d" nets_routed $unrouted] \
     [format "%-22s %d" nets_without_wires $left] \
     [format "%-22s %d" drc_violations $drc_count] \
     [format "%-22s %d s" run_time [expr {[clock seconds] - $start}]]]
   if {$left} {
-    error "$left nets without wires after the ECO's route"
+    error "$left nets without wires after the repair's route"
   }
   exit
 }
@@ -1009,52 +985,19 @@ proc check_marker_areas {markers report} {
   return [list $left [expr {[dict size $found] - $left}]]
 }
 
-if {$step eq "reroute"} {
-  # A second round for the route's markers: their signal nets lose their
-  # wires and the router lays them again on their guides, holding every
-  # other wire. On run 09's route the ECO's route left 79 markers, 70 of
-  # them within 2 um of the main route's own, whose nets it had laid again
-  # (run 17). With no marker the round keeps the route as it is.
-  read_db $out_dir/6_eco_routed.odb
-  read_corners
-  set_wires
-  set start [clock seconds]
-  set marked [marker_nets $reports/6_eco_drc.rpt]
-  set ripped [rip_nets $marked]
-  puts "reroute: [llength $marked] nets in the route's markers, $ripped taken off"
-  if {$ripped} {
-    detailed_route -output_drc $reports/6_eco_reroute_drc.rpt {*}$droute_args($level)
-    set drc_count [drt::detailed_route_num_drvs]
-  } else {
-    file copy -force $reports/6_eco_drc.rpt $reports/6_eco_reroute_drc.rpt
-    set drc_count [llength [router_markers $reports/6_eco_reroute_drc.rpt]]
-  }
-  set left [unrouted_nets]
-  write_db $out_dir/6_eco_rerouted.odb
-  write_report 6_eco_reroute.rpt [list \
-    [format "%-22s %d of %d" nets_rerouted $ripped [llength $marked]] \
-    [format "%-22s %d" nets_without_wires $left] \
-    [format "%-22s %d" drc_violations $drc_count] \
-    [format "%-22s %d s" run_time [expr {[clock seconds] - $start}]]]
-  if {$left} {
-    error "$left nets without wires after the ECO's second round"
-  }
-  exit
-}
-
 if {$step eq "trim"} {
-  # Take out the grid's vias under the ECO route's markers, then check
+  # Take out the grid's vias under the repair route's markers, then check
   # the trimmed layout round each marker. The checker keeps the copy of the
   # layout that it first reads, so it must not run before the trim, nor in
   # the route's session.
-  read_db $out_dir/6_eco_rerouted.odb
+  read_db $out_dir/6_repair_routed.odb
   set start [clock seconds]
-  set markers [router_markers $reports/6_eco_reroute_drc.rpt]
+  set markers [router_markers $reports/6_repair_drc.rpt]
   lassign [trim_grid_vias $markers] stacks shapes
-  write_db $out_dir/6_eco_trimmed.odb
-  lassign [check_marker_areas $markers $reports/6_eco_trim_drc.rpt] left other
+  write_db $out_dir/6_repair_trimmed.odb
+  lassign [check_marker_areas $markers $reports/6_repair_trim_drc.rpt] left other
   puts "trim: $stacks stacks removed for [llength $markers] markers, $left markers left, $other other markers in their areas"
-  write_report 6_eco_trim.rpt [list \
+  write_report 6_repair_trim.rpt [list \
     [format "%-22s %d" route_markers [llength $markers]] \
     [format "%-22s %d, %d shapes" stacks_removed $stacks $shapes] \
     [format "%-22s %d" markers_left $left] \
@@ -1154,4 +1097,218 @@ if {$step eq "swaps"} {
   exit
 }
 
-error "eco: no step $step"
+# Cells step: swaps, then the changes that move cells
+read_routed 6_route
+read_flow_constraints
+derate_tile_views
+set start [clock seconds]
+set block [ord::get_db_block]
+set before_lines [slack_lines]
+puts [join $before_lines \n]
+
+# functional hold slack in ps at a pin, or nothing where it is untimed
+proc hold_slack {name} {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    return {}
+  }
+  set slack [get_property $pin slack_min]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    return {}
+  }
+  return $slack
+}
+
+# the scan modes' misses, with their functional slack before the swaps
+set test_ends {}
+foreach mode {shift capture} {
+  set file [open $reports/6_eco_hold_$mode.txt]
+  foreach line [split [string trim [read $file]] \n] {
+    lassign $line name slack
+    if {$name ne "" && (![dict exists $test_ends $name] || $slack < [lindex [dict get $test_ends $name] 0])} {
+      dict set test_ends $name [list $slack [hold_slack $name]]
+    }
+  }
+  close $file
+}
+
+set setup_swaps [swap_setup]
+set hold_swaps [swap_hold]
+
+# Repair slew to a target under the limit, because the route that follows
+# lays the long wires out again. Run 10's route left 83 pins over the limit
+# where the old wires had 59.
+set_max_transition $eco_slew_target [current_design]
+
+# Upsize the drivers of pins over the target, by the extracted wires, a
+# step at a time. Resizing keeps the net's wires, so each pass reads them
+# exactly.
+set resized {}
+for {set pass 1} {$pass <= $eco_passes} {incr pass} {
+  set pass_sizes 0
+  set pass_drivers {}
+  foreach name [slew_violators] {
+    set driver [net_driver [get_pins $name]]
+    if {$driver eq "" || [get_property $driver is_port]} {
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set cell [larger_cell [get_property $inst ref_name]]
+    if {$cell eq "" || [dict exists $pass_drivers [get_full_name $inst]]} {
+      continue
+    }
+    dict set pass_drivers [get_full_name $inst] 1
+    replace_cell $inst $cell
+    dict set resized [get_full_name $inst] 1
+    incr pass_sizes
+  }
+  set left [sta::max_slew_violation_count]
+  puts "eco slew pass $pass: $pass_sizes drivers upsized, $left pins over $eco_slew_target ps"
+  if {$pass_sizes == 0 || $left == 0} {
+    break
+  }
+}
+
+# A net whose driver pin is still over the target gets a buffer beside the
+# driver, which then sees a short wire. Loads still over it are split off
+# onto a buffer placed among them, which cuts the wire that they see.
+set slew_groups {}
+set slew_drivers {}
+foreach name [slew_violators] {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    continue
+  }
+  set net [get_full_name [get_nets -of_objects $pin]]
+  if {[get_property $pin direction] eq "output"} {
+    dict set slew_drivers $net $name
+  }
+}
+foreach name [slew_violators] {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    continue
+  }
+  set net [get_full_name [get_nets -of_objects $pin]]
+  if {[get_property $pin direction] ne "output" && ![dict exists $slew_drivers $net]} {
+    dict lappend slew_groups $net $name
+  }
+}
+dict for {net name} $slew_drivers {
+  dict set slew_groups $net {}
+}
+
+# Delay cells in front of each endpoint that still misses hold, as many as
+# its miss needs. A scan-mode miss moves with the swaps as the functional
+# slack at its endpoint did, and stands as listed where that is untimed.
+set hold_needs {}
+foreach miss [hold_misses] {
+  lassign $miss name - slack
+  if {![dict exists $hold_needs $name] || $slack < [dict get $hold_needs $name]} {
+    dict set hold_needs $name $slack
+  }
+}
+dict for {name test} $test_ends {
+  lassign $test slack before
+  set after [hold_slack $name]
+  if {$before ne "" && $after ne ""} {
+    set slack [expr {$slack + $after - $before}]
+  }
+  if {$slack < $eco_hold_margin && (![dict exists $hold_needs $name] || $slack < [dict get $hold_needs $name])} {
+    dict set hold_needs $name $slack
+  }
+}
+set hold_chains {}
+dict for {name slack} $hold_needs {
+  dict set hold_chains $name [list $hold_cell [expr {max(1, int(ceil(($eco_hold_margin - $slack) / $hold_step)))}]]
+}
+
+# Put in the cells and legalize. The route step routes the result.
+set moved 0
+set port_ends {}
+set delay_cells 0
+if {[dict size $hold_chains] || [dict size $resized] || [dict size $slew_groups]} {
+  free_hold_cells
+  set locations {}
+  foreach inst [$block getInsts] {
+    dict set locations [$inst getName] [$inst getLocation]
+  }
+
+  # Legalization must be set up before a buffer is inserted, or the
+  # insertion crashes in the placer, and the insertion wants estimated
+  # parasitics rather than extracted ones (EST-0104).
+  detailed_placement
+  estimate_parasitics -placement
+  set index 0
+  set port_ends {}
+  dict for {name chain} $hold_chains {
+    lassign $chain cell count
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      lappend port_ends $name
+      continue
+    }
+    lassign [pin_centre [sta::sta_to_db_pin $pin]] x y
+    for {set link 0} {$link < $count} {incr link} {
+      insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list $x $y] -buffer_name eco_hold_$index -net_name eco_hold_$index
+      incr index
+    }
+  }
+  set delay_cells $index
+  set index 0
+  dict for {net loads} $slew_groups {
+    set x 0.0
+    set y 0.0
+    # the delay cells may have taken some loads onto nets of their own
+    if {[dict exists $slew_drivers $net]} {
+      set loads [lmap load [get_pins -of_objects [get_nets $net] -filter "direction == input"] {get_full_name $load}]
+    }
+    set loads [lmap load [lsort -unique $loads] {
+      expr {[get_full_name [get_nets -of_objects [get_pins $load]]] eq $net ? $load : [continue]}
+    }]
+    if {![llength $loads]} {
+      continue
+    }
+    if {[dict exists $slew_drivers $net]} {
+      lassign [pin_centre [sta::sta_to_db_pin [get_pins [dict get $slew_drivers $net]]]] x y
+    } else {
+      foreach load $loads {
+        lassign [pin_centre [sta::sta_to_db_pin [get_pins $load]]] load_x load_y
+        set x [expr {$x + $load_x / [llength $loads]}]
+        set y [expr {$y + $load_y / [llength $loads]}]
+      }
+    }
+    insert_buffer -net [get_nets $net] -load_pins [get_pins $loads] -buffer_cell $slew_buffer \
+      -location [list $x $y] -buffer_name eco_slew_$index -net_name eco_slew_$index
+    incr index
+  }
+
+  # legalize
+  detailed_placement
+
+  # count the cells that legalization moved
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation]} {
+      incr moved
+    }
+  }
+  puts "eco: $delay_cells delay cells, [dict size $slew_groups] slew buffers, [dict size $resized] drivers upsized, $moved cells moved"
+}
+
+write_db $out_dir/6_eco_cells.odb
+set after_lines [slack_lines]
+puts [join $after_lines \n]
+write_report 6_eco_cells.rpt [concat \
+  [lmap line $before_lines {string map {setup_ routed_setup_ hold_ routed_hold_} $line}] \
+  [lmap line $after_lines {string map {setup_ estimated_setup_ hold_ estimated_hold_} $line}] \
+  [list \
+    [format "%-22s %d to %s" setup_swaps $setup_swaps [lindex $flavours end]] \
+    [format "%-22s %d to %s" hold_swaps $hold_swaps $hold_flavour] \
+    [format "%-22s %d at %d endpoints" hold_cells $delay_cells [dict size $hold_chains]] \
+    [format "%-22s %s" hold_ports_left [expr {[llength $port_ends] ? $port_ends : "none"}]] \
+    [format "%-22s %d" slew_upsized [dict size $resized]] \
+    [format "%-22s %d, %d beside their drivers" slew_buffers [dict size $slew_groups] [dict size $slew_drivers]] \
+    [format "%-22s %d" moved_cells $moved] \
+    [format "%-22s %d s" run_time [expr {[clock seconds] - $start}]]]]

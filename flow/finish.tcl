@@ -4,7 +4,7 @@ source flow/common.tcl
 source flow/backend.tcl
 
 if {$level in $eco_levels} {
-  read_db $out_dir/6_eco.odb
+  read_db $out_dir/6_repair.odb
 } else {
   read_db $out_dir/6_route.odb
 }
