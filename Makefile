@@ -1,4 +1,4 @@
-# Physical flow: synthesis to placement for sae_tile and sae_engine
+# Physical flow of sae_tile and sae_engine: synthesis to GDS, sign-off and hand-off
 
 THREADS ?= 4
 

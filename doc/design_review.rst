@@ -188,7 +188,9 @@ lock,design,bench``) on the RTL of the commit that the README names.
        of its route (run 11), 7 pins after the repair step on the routed
        database, whose buffers beside three of the largest drivers weakened
        them (run 12), none with those buffers halfway to the far loads
-       (runs 13 and 14)
+       (runs 13 and 14); 9 pins on two nets, worst 356.5 ps at SS, after an
+       ECO in one route whose second round for its markers laid one of the
+       nets again (run 17, taken out of the flow)
    * - R14
      - high
      - Registering ``drn_ready`` before use means the tile cannot know in

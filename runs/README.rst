@@ -198,3 +198,12 @@ are given once the stage that measures them has run.
      - 0 gcells
      - 0 router markers after the trim (2 before)
      - 7,950 um2 of cells, 66,657 instances
+   * - `17 <17_engine_one_eco_route.rst>`_
+     - sae_engine
+     - ECO on run 09's main route: swaps, slew fixes, hold cells and the main route's marker nets on its own extraction, the 1,260 touched nets routed (79 markers), a second round for the 51 marker nets (2 markers), trim, swaps; GDS; ``signoff run`` without ``--record``; flow went back to run 14's ECO
+     - +11.2 after the swaps; -15.8 before them
+     - 0
+     - +1.0 ps at FF in the flow's session
+     - not read
+     - 0 router markers after the trim (2 before); 9 pins over the slew limit on two nets
+     - 7,905 um2 of cells, 66,413 instances

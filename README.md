@@ -61,7 +61,11 @@ with 2 markers (removed by the trim); flat timing there reads skew 91.3 ps
 and hold -0.8 ps at SS on one endpoint, and the worst tree pin is a split
 buffer's input at 77.7 ps, which the split's estimate had put at 54.6 ps
 or less. The split is off in the flow, which
-builds run 14's layout. No
+builds run 14's layout. Run 17 put the ECO's changes in on the main
+route's own extraction and routed only the nets they touched, to save one
+of the engine's three routes; its markers needed a second round, and the
+result left 9 pins over the 320 ps slew limit, so the flow went back to
+run 14's ECO. No
 release has been made: the release build (one `make signoff` and `make
 handoff` from an empty `build/` on a clean checkout) was not run, so the
 figures below come from the runs named in the table.
@@ -95,7 +99,7 @@ figures below come from the runs named in the table.
 | Four-state check, final netlists | no control output unknown after reset | passed (208 s) | `scripts/xcheck`, run 14 | met |
 | Flat timing across both levels | pass | setup, hold and skew pass in every mode; clock-tree slew misses as above | `scripts/flat_timing`, run 14 | open |
 | Hand-off set and its trial | builds from the final databases, agrees with sign-off | 54 files; OpenSTA on the hand-off folder alone gives sign-off's worst setup and hold in every mode at SS and FF at both levels (within 0.005 ps), GDS and LEF agree on outline and pins | `make handoff`, `make handoff-trial`, run 14 | met |
-| One `make signoff` from an empty `build/` | within 5 hours | not run; stage times add up to about 9.2 hours | runs 06, 09, 11, 13 and 14 | open |
+| One `make signoff` from an empty `build/` | within 5 hours | not run; stage times add up to about 9.2 hours; an ECO in one route with a second round for its markers took 2.8 hours of routing against 3.6 hours, and left 9 pins over the slew limit (run 17) | runs 06, 09, 11, 13, 14 and 17 | open |
 
 Open items stand in [signoff/pending](signoff/pending), each with its
 figure and cause. The SRAM's timing view is typical-only (derated by 10%
