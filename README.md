@@ -65,10 +65,11 @@ builds run 14's layout. Run 17 put the ECO's changes in on the main
 route's own extraction and routed only the nets they touched, to save one
 of the engine's three routes; its markers needed a second round, and the
 result left 9 pins over the 320 ps slew limit, so the flow went back to
-run 14's ECO. No
+run 14's ECO ([run 17](runs/17_engine_one_eco_route.rst)). No
 release has been made: the release build (one `make signoff` and `make
-handoff` from an empty `build/` on a clean checkout) was not run, so the
-figures below come from the runs named in the table.
+handoff` from an empty `build/` on a clean checkout) was not run, as its
+stages add up to about 9.2 hours, longer than a working session on this
+machine, so the figures below come from the runs named in the table.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
