@@ -24,9 +24,15 @@ ENGINE := build/sae_engine
 $(TILE)/2_floorplan.odb $(TILE)/3_pdn.odb: private override THREADS = 4
 $(TILE)/4_1_gpl.odb $(TILE)/4_2_stitch.odb $(TILE)/4_place.odb: private override THREADS = 6
 $(TILE)/5_cts.odb: private override THREADS = 10
-$(TILE)/6_route.odb $(TILE)/6_final.gds: private override THREADS = 8
+# The tile's route gives the same database at 14 threads as at 8, in 2,757 s
+# against 4,437 s (run 19), so it takes 14.
+$(TILE)/6_route.odb: private override THREADS = 14
+$(TILE)/6_final.gds: private override THREADS = 8
 $(ENGINE)/2_floorplan.odb $(ENGINE)/3_pdn.odb $(ENGINE)/4_1_gpl.odb $(ENGINE)/4_2_stitch.odb: private override THREADS = 8
-$(ENGINE)/4_place.odb $(ENGINE)/5_cts.odb: private override THREADS = 8
+# The engine's legalization and clock-tree stages repeat only at one thread:
+# at 2 and 8 threads two runs from one database differ in the orientation
+# of one to three cells, at 1 thread they are the same byte for byte (run 20).
+$(ENGINE)/4_place.odb $(ENGINE)/5_cts.odb: private override THREADS = 1
 $(ENGINE)/6_route.odb $(ENGINE)/6_eco_cells.odb $(ENGINE)/6_eco_routed.odb $(ENGINE)/6_eco.odb $(ENGINE)/6_final.gds: private override THREADS = 12
 $(ENGINE)/6_repair_cells.odb $(ENGINE)/6_repair_routed.odb $(ENGINE)/6_repair.odb: private override THREADS = 12
 $(ENGINE)/6_route.spef $(ENGINE)/6_eco_routed.spef $(ENGINE)/6_repair_trimmed.spef $(ENGINE)/6_repair_trimmed.odb: private override THREADS = 8

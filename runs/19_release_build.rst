@@ -87,9 +87,12 @@ The flow's code for these stages is unchanged since run 09. The
 clock-tree stage was also run a second time from the release build's own
 placement, at the same 8 threads. It flipped three other cells
 (``u_tap.c3276_``, ``u_tile_7_clock_7`` and ``wire15849``) and moved the
-tiles' clock pins at FF by 0.1 ps, so the mirroring step
-(``optimize_mirroring``) does not repeat from one run to the next, and the
-pinned thread counts alone do not make the engine's rebuild exact. The
+tiles' clock pins at FF by 0.1 ps, so the stage does not repeat from one
+run to the next at 8 threads, and the pinned thread counts alone do not
+make the engine's rebuild exact. (This record first named the mirroring
+step, ``optimize_mirroring``, as the step that does not repeat; run 20
+found that step repeats on its own, and that the placement and clock-tree
+stages repeat at 1 thread.) The
 release engine is therefore a layout of its own, and its figures will come
 from this build, not from run 14.
 

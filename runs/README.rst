@@ -234,3 +234,12 @@ are given once the stage that measures them has run.
      - 0 gcells
      - 71 router markers after the main route
      - 7,862 um2 of cells after the tree, 65,940 instances
+   * - `20 <20_engine_repeatability.rst>`_
+     - sae_engine
+     - placement and clock-tree stages run twice from the release build's databases at 1 and 2 threads: they repeat byte for byte at 1 thread only; the ECO's cells step repeats at 2 and 12
+     -
+     -
+     -
+     -
+     -
+     - 65,940 instances after the tree, at every count
