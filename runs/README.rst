@@ -243,3 +243,12 @@ are given once the stage that measures them has run.
      -
      -
      - 65,940 instances after the tree, at every count
+   * - `21 <21_tile_clock_gate_tree.rst>`_
+     - sae_tile
+     - clock-tree settings tried on the released tile's placement, judged at global route: eight clock gates a leaf buffer take the gate tree's worst leaf input from 57.4 to 36.4 ps there (75.4 ps routed before); not routed
+     - +6.1 at the tree (+9.9 before)
+     -
+     -
+     - 0
+     -
+     - 29,951 instances after the tree (29,969)
