@@ -32,7 +32,8 @@ $(ENGINE)/2_floorplan.odb $(ENGINE)/3_pdn.odb $(ENGINE)/4_1_gpl.odb $(ENGINE)/4_
 # The engine's legalization and clock-tree stages repeat only at one thread:
 # at 2 and 8 threads two runs from one database differ in the orientation
 # of one to three cells, at 1 thread they are the same byte for byte (run 20).
-$(ENGINE)/4_place.odb $(ENGINE)/5_cts.odb: private override THREADS = 1
+# Release 1.0 was built at 8 threads in them, and keeps 8.
+$(ENGINE)/4_place.odb $(ENGINE)/5_cts.odb: private override THREADS = 8
 $(ENGINE)/6_route.odb $(ENGINE)/6_eco_cells.odb $(ENGINE)/6_eco_routed.odb $(ENGINE)/6_eco.odb $(ENGINE)/6_final.gds: private override THREADS = 12
 $(ENGINE)/6_repair_cells.odb $(ENGINE)/6_repair_routed.odb $(ENGINE)/6_repair.odb: private override THREADS = 12
 $(ENGINE)/6_route.spef $(ENGINE)/6_eco_routed.spef $(ENGINE)/6_repair_trimmed.spef $(ENGINE)/6_repair_trimmed.odb: private override THREADS = 8
@@ -218,8 +219,18 @@ $(ENGINE)/6_eco.odb: $(ENGINE)/6_eco_routed.spef flow/eco.tcl $(BACKEND) $(ENGIN
 $(ENGINE)/6_repair_cells.odb: $(ENGINE)/6_eco.odb flow/eco.tcl $(BACKEND) $(ENGINE_SDC)
 	LEVEL=sae_engine STEP=repair $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_repair_cells.log
 
-$(ENGINE)/6_repair_routed.odb: $(ENGINE)/6_repair_cells.odb
-	LEVEL=sae_engine STEP=repair_route $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_repair_route.log
+# The route can stop on a pin without an access point (DRT-1231), as the
+# release build's did: the wires of that pin's net come off the repair's
+# database and the route runs again, three times at most.
+$(ENGINE)/6_repair_routed.odb: $(ENGINE)/6_repair_cells.odb flow/pin_access.tcl
+	rm -f $@
+	for attempt in 1 2 3; do \
+	  LEVEL=sae_engine STEP=repair_route $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_repair_route.log && exit 0; \
+	  grep -q 'DRT-1231' $(ENGINE)/logs/6_repair_route.log || exit 1; \
+	  cp $(ENGINE)/logs/6_repair_route.log $(ENGINE)/logs/6_repair_route_stopped_$$attempt.log; \
+	  LEVEL=sae_engine ROUTE_DB=6_repair_cells ROUTE_LOG=$(ENGINE)/logs/6_repair_route_stopped_$$attempt.log \
+	    $(OPENROAD) flow/pin_access.tcl 2>&1 | tee $(ENGINE)/logs/6_repair_access_$$attempt.log || exit 1; \
+	done; exit 1
 
 $(ENGINE)/6_repair_trimmed.odb: $(ENGINE)/6_repair_routed.odb
 	LEVEL=sae_engine STEP=trim $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_repair_trim.log
