@@ -28,6 +28,7 @@ if {![llength $pins]} {
 read_db $out_dir/$db_name.odb
 set block [ord::get_db_block]
 set ripped {}
+set terms {}
 foreach pin $pins {
   # the log names the instance as the database does, brackets escaped
   set split [string last / $pin]
@@ -47,9 +48,31 @@ foreach pin $pins {
     lappend ripped [$net getName]
   }
   puts "pin_access: $pin on net [$net getName], [$net getITermCount] pins"
+  lappend terms $term_name
+}
+
+# The release build's repair route stopped so twice, each time on a scan
+# flop's SE pin of a different scan-enable branch. Once an SE pin is named,
+# every scan-enable branch is laid again, so that the router finds access
+# points for all of their pins before it starts.
+if {"SE" in $terms} {
+  set branches 0
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend ripped [$net getName]
+      incr branches
+    }
+  }
+  puts "pin_access: wires of $branches more scan-enable branches taken off"
 }
 if {![llength $ripped]} {
   error "pin_access: the nets of [join $pins {, }] have no wires to take off"
 }
 write_db $out_dir/$db_name.odb
-puts "pin_access: wires of [llength $ripped] nets taken off $db_name.odb: [join $ripped {, }]"
+puts "pin_access: wires of [llength $ripped] nets taken off $db_name.odb"
