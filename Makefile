@@ -219,11 +219,14 @@ $(ENGINE)/6_eco.odb: $(ENGINE)/6_eco_routed.spef flow/eco.tcl $(BACKEND) $(ENGIN
 $(ENGINE)/6_repair_cells.odb: $(ENGINE)/6_eco.odb flow/eco.tcl $(BACKEND) $(ENGINE_SDC)
 	LEVEL=sae_engine STEP=repair $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_repair_cells.log
 
-# The route can stop on a pin without an access point (DRT-1231), as the
-# release build's did: the wires of that pin's net come off the repair's
-# database and the route runs again, three times at most.
-$(ENGINE)/6_repair_routed.odb: $(ENGINE)/6_repair_cells.odb flow/pin_access.tcl
+# With the untouched nets' wires kept, the route stopped three times on a
+# pin without an access point (DRT-1231) in the release build, so it starts
+# with every wire taken off and the guides kept, as the ECO's route does.
+# Should it stop so all the same, the wires of that pin's net come off and
+# the route runs again, three times at most.
+$(ENGINE)/6_repair_routed.odb: $(ENGINE)/6_repair_cells.odb flow/unwire.tcl flow/pin_access.tcl
 	rm -f $@
+	LEVEL=sae_engine ROUTE_DB=6_repair_cells $(OPENROAD) flow/unwire.tcl 2>&1 | tee $(ENGINE)/logs/6_repair_unwire.log
 	for attempt in 1 2 3; do \
 	  LEVEL=sae_engine STEP=repair_route $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_repair_route.log && exit 0; \
 	  grep -q 'DRT-1231' $(ENGINE)/logs/6_repair_route.log || exit 1; \
