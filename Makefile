@@ -32,8 +32,7 @@ $(ENGINE)/2_floorplan.odb $(ENGINE)/3_pdn.odb $(ENGINE)/4_1_gpl.odb $(ENGINE)/4_
 # The engine's legalization and clock-tree stages repeat only at one thread:
 # at 2 and 8 threads two runs from one database differ in the orientation
 # of one to three cells, at 1 thread they are the same byte for byte (run 20).
-# Release 1.0 was built at 8 threads in them, and keeps 8.
-$(ENGINE)/4_place.odb $(ENGINE)/5_cts.odb: private override THREADS = 8
+$(ENGINE)/4_place.odb $(ENGINE)/5_cts.odb: private override THREADS = 1
 $(ENGINE)/6_route.odb $(ENGINE)/6_eco_cells.odb $(ENGINE)/6_eco_routed.odb $(ENGINE)/6_eco.odb $(ENGINE)/6_final.gds: private override THREADS = 12
 $(ENGINE)/6_repair_cells.odb $(ENGINE)/6_repair_routed.odb $(ENGINE)/6_repair.odb: private override THREADS = 12
 $(ENGINE)/6_route.spef $(ENGINE)/6_eco_routed.spef $(ENGINE)/6_repair_trimmed.spef $(ENGINE)/6_repair_trimmed.odb: private override THREADS = 8
