@@ -128,6 +128,187 @@ written out as DEF, is byte for byte the same as the 8-thread route's, so
 this router's result does not depend on its thread count here. The
 Makefile keeps 8 threads for the release build.
 
-Not run yet: the engine's ECO route, repair, finish and sign-off, the
-project's own checks on the release netlists, ``make handoff`` and its
-trial.
+Second part
+-----------
+
+The second part started make again on the same folder at 00:35 on
+2026-12-28, from the ECO's route. The tile's sign-off, a phony target, ran
+again beside it with the same result (``SIGNOFF PASS sae_tile``, 27
+passed, record 17 of 17).
+
+The ECO's route of the cells step's changes took 6,988 s at twelve
+threads, with a peak of 30.7 GB, and ended with 14 markers, as run 10's
+did:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed route, markers after round
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - Run 11, the ECO's route
+     - 36,483
+     - 13,149
+     - 12,587
+     - 2,337
+     -
+     - 457
+     -
+     -
+     -
+     -
+     - 60
+   * - Release build, the ECO's route
+     - 37,003
+     - 13,778
+     - 12,745
+     - 2,117
+     - 626
+     - 226
+     - 104
+     - 65
+     - 42
+     - 40
+     - 14
+
+The flavour swaps on the new extraction, then a session for each scan
+mode:
+
+::
+
+    routed_setup_SS               -62.9 ps, TNS -686.0 ps
+    routed_hold_FF                -5.3 ps, TNS -6.0 ps
+    setup_SS               5.5 ps, TNS 0.0 ps
+    hold_FF                -5.8 ps, TNS -5.8 ps
+    setup_swaps            228 to SL
+    hold_swaps             369 to R
+    slew_swaps             7 to SL
+    slew_left              27 pins over the limit
+
+The repair step on the routed database then took the marked nets and the
+last hold misses:
+
+::
+
+    marker_nets_ripped     17 of 19
+    clock_slew_before      189 of 9002 tree inputs over 60 ps, worst 125.8 ps, extracted
+    clock_split            0 buffers, 0 drivers upsized, 0 routed nets changed
+    hold_cells             94 at 94 endpoints
+    hold_tile_inputs       91
+    slew_upsized           46
+    slew_buffers           10
+    slew_left              4 pins over 290 ps, estimated from placement
+    nets_to_route          448
+
+The repair's route stopped 12 minutes in, during its first round, and make
+ended the second part at 03:00 with the flow's error:
+
+::
+
+    Completing 60% with 2331 violations.
+    [ERROR DRT-1231] Pin g_lane\[14\].u_rd_issue.entry_q\[28\]_reg/SE does not have access point
+    Error: eco.tcl, 873 DRT-1231
+    make: *** [Makefile:216: build/sae_engine/6_repair_routed.odb] Error 1
+
+The pin is a scan flop's enable on ``net16009``, a branch of ``scan_en``
+with 78 pins that the repair did not touch. Commit e214012 adds a step
+(``flow/pin_access.tcl``) that reads the pins named so in the route's log
+and takes the wires of their nets off the repair's database, and the
+Makefile runs the route again after it, three times at most. The step
+fails on a log that names no such pin:
+
+::
+
+    Error: pin_access.tcl, 26 pin_access: /tmp/bad.log names no pin without an access point
+
+The checkout was moved to commit e214012, which differs from 918a9cb in
+this step, the tile route's thread count (14 instead of 8, which gives the
+same database, see above) and the run records. The step was run once by
+hand on the stopped route's log, as the Makefile runs it after a stop, and
+make was started again at 03:11 (the third part):
+
+::
+
+    pin_access: g_lane\[14\].u_rd_issue.entry_q\[28\]_reg/SE on net net16009, 78 pins
+    pin_access: wires of 1 nets taken off 6_repair_cells.odb: net16009
+
+The route under make stopped again 25 minutes in, on another scan
+flop's SE pin, of another scan-enable branch:
+
+::
+
+    Completing 80% with 3087 violations.
+    [ERROR DRT-1231] Pin g_tile\[0\].u_link.tile_count\[6\]_reg/SE does not have access point
+
+The first pin's flop had no new cell beside it, and the second's net
+still had its wires when the route began, so the cause is not a cell of
+the repair. As both stops fell on SE pins, commit 9ce1cbb makes the step
+take the wires of every scan-enable branch off once the route names an SE
+pin (136 nets with 8,347 pins, 135 of them with wires), and the checkout
+was moved to it while the route ran. Make's loop ran it after the second
+stop:
+
+::
+
+    pin_access: g_tile\[0\].u_link.tile_count\[6\]_reg/SE on net net16105, 53 pins
+    pin_access: wires of 134 more scan-enable branches taken off
+    pin_access: wires of 135 nets taken off 6_repair_cells.odb
+
+The next attempt passed its first round and stopped 50 minutes in, in
+its second, on a data pin of a net with two pins that neither the repair
+nor the step had touched:
+
+::
+
+    [ERROR DRT-1231] Pin g_lane\[0\].u_rd_issue.entry_q\[106\]_reg/D does not have access point
+    pin_access: g_lane\[0\].u_rd_issue.entry_q\[106\]_reg/D on net g_lane\[0\].u_rd_issue.entry_next\[106\], 2 pins
+
+So the stops are not tied to the scan-enable branches. The reading here,
+not proven, is that the router meets a pin without an access point when it
+rips up a kept net to mend a marker, on whatever net that is. The ECO's
+route, which takes every wire off and routes the whole database again, has
+not stopped so in any run, and the sign-off command's closing notes
+(``signoff help closing``) report a route with every wire taken off and
+the guides kept as clean. The third attempt was stopped by hand at 04:34,
+and commit c9810fe gives the repair's route that start: a step (``flow/unwire.tcl``) takes every signal
+wire off the repair's database and keeps the guides, and the pin-access
+loop stays behind it. The step fails on a database with a net
+that has no guides, as it did on the clock-tree stage's database::
+
+    Error: unwire.tcl, 31 unwire: 52977 nets of two pins or more have no guides in 5_cts.odb
+
+``flow/eco.tcl``'s comment on the repair route, that the router holds the
+kept wires, no longer holds; the file was left as it is, since a change to
+it would make make build the ECO's stages again.
+
+::
+
+    unwire: wires of 53204 nets taken off 6_repair_cells.odb, guides kept
+
+Make was started again on commit c9810fe at 04:34 (the fourth part). The
+repair's database that it starts from is the repair step's, less the
+wires that the pin-access steps took off, which the new step takes off
+too, so the route starts as it would in a build of that commit.
+
+The fourth part's route was still in its first round when the machine
+that ran it was shut down, and the build folder was lost with it. The
+release build therefore starts again from an empty ``build/`` on a new
+machine of the same kind.
+
+Fifth part, from an empty build/
+--------------------------------
+
+Commit 8ebd213 gives the engine's legalization and clock-tree stages one
+thread, where two runs from one database give the same result byte for
+byte (run 20), so that this build can be repeated exactly; it costs about
+9 minutes. Make was started on a clean checkout of that commit at 04:52
+on 2026-12-28 with ``make -k -j4 signoff SIGNOFF_FLAGS=--release``.

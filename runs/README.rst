@@ -252,3 +252,12 @@ are given once the stage that measures them has run.
      - 0
      -
      - 29,951 instances after the tree (29,969)
+   * - `19 <19_release_build.rst>`_ second to fourth parts
+     - sae_engine
+     - release build: the ECO's route (6,988 s, 14 markers), swaps and repair; the repair's route stopped three times on pins without an access point (DRT-1231), then started with every wire taken off (commit c9810fe); that route was cut off with its machine, and the build folder lost
+     - +5.5 after the ECO's swaps
+     - 0
+     - -5.8 ps at FF after the ECO's swaps, 94 hold cells in the repair
+     - 0 gcells
+     - 14 router markers after the ECO's route
+     - 94 hold cells, 10 slew buffers and 46 drivers upsized in the repair

@@ -75,15 +75,30 @@ cause traced there is the crossbar's decoded selects, buffered out along
 the strip to the mux cells that they drive.
 
 Release 1.0 is being built: one `make -k -j4 signoff SIGNOFF_FLAGS=--release`
-and `make handoff` from an empty `build/` on a clean checkout of commit
-918a9cb ([run 19](runs/19_release_build.rst)). Its stages add up to
-about 9.2 hours, longer than a working session on this machine, so it
-runs in parts, each started by make on the same folder. The tile is built
-and passes with the release bars (`SIGNOFF PASS sae_tile`, 27 passed),
-with the netlist and views of run 06 byte for byte. The engine's first
-part reached the ECO's route. Its clock-tree stage ended one cell apart
-from run 09's, so the release engine is a new layout, and until its build
-ends the engine's figures below come from the runs named in the table.
+and `make handoff` from an empty `build/` on a clean checkout
+([run 19](runs/19_release_build.rst)). Its stages add up to about 9.2
+hours, longer than a working session on this machine, so it runs in
+parts, each started by make on the same folder. A first build reached the
+repair's route: the tile passed with the release bars (`SIGNOFF PASS
+sae_tile`, 27 passed) with the netlist and views of run 06 byte for byte,
+and the engine's ECO route ended with 14 router markers and setup +5.5 ps
+at SS after the flavour swaps. Its repair route, which routed only the
+nets that the repair touched, stopped three times on a pin without an
+access point (DRT-1231), each time on another untouched net, and now
+starts with every wire taken off and the guides kept, as the ECO's route
+does. That build was lost with its machine, and the release build runs
+again from an empty `build/` on commit 8ebd213. Until it ends, the
+engine's figures below come from the runs named in the table, and the
+release commit will be the one that the build ends on.
+
+The engine's placement and clock-tree stages do not repeat exactly at 8
+threads: two runs from one database differ in the orientation of one to
+three cells, at 2 threads too, and at one thread they repeat byte for byte
+([run 20](runs/20_engine_repeatability.rst)), so the Makefile gives them
+one thread. The tile's clock-slew misses in flat timing are all on the
+clock gates' branch of its tree, and eight gates a leaf buffer take that
+branch's worst input from 57.4 to 36.4 ps at global route, not routed yet
+([run 21](runs/21_tile_clock_gate_tree.rst)).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -104,7 +119,7 @@ ends the engine's figures below come from the runs named in the table.
 | Engine clock insertion and skew, SS | 595 ps, 100 ps over every flop and SRAM | flat: 415.8 to 505.5 ps, 89.7 ps of skew over 48,803 flops and SRAMs; sign-off's clocks check (latency, skew, port skew, clock-pin slew) passes, 38 of 38 | `scripts/flat_timing`, `signoff run`, run 14 | met |
 | Engine setup, every mode and corner | no negative slack | +16.6 ps at SS, in sign-off and in flat timing | run 14 | met |
 | Engine hold, every mode and corner | no negative slack | sign-off: +7.7 ps at FF, every mode passes; flat timing: +5.5 ps at FF (-4.9 ps in run 13, on the update inputs into u_tile_4) | run 14 | met |
-| Engine clock-tree slew | 60 ps | sign-off's clock-pin slew items pass (42.0 ps at TT); flat timing reads 127.0 ps at SS at a leaf buffer's input, 100 um from its driver, with 192 of the engine's 9,523 tree pins over in run 13 on the same tree (run 09's); the tile's own tree reads 75.4 ps at SS at a leaf buffer's input; a split of the long engine nets, routed, left 98 markers (run 15); on nets over 55 ps the route was clean but a split buffer's input reads 77.7 ps (run 16) | runs 13 to 16 | open |
+| Engine clock-tree slew | 60 ps | sign-off's clock-pin slew items pass (42.0 ps at TT); flat timing reads 127.0 ps at SS at a leaf buffer's input, 100 um from its driver, with 192 of the engine's 9,523 tree pins over in run 13 on the same tree (run 09's); the tile's own tree reads 75.4 ps at SS at a leaf buffer's input, all on its clock gates' branch, which eight gates a leaf buffer take from 57.4 to 36.4 ps at global route (run 21, not routed); a split of the long engine nets, routed, left 98 markers (run 15); on nets over 55 ps the route was clean but a split buffer's input reads 77.7 ps (run 16) | runs 13 to 16 and 21 | open |
 | Engine signal slew | 320 ps | no pin over in any mode or corner | run 14 | met |
 | Engine routing, DRC, LVS | clean | 0 router markers after 1 of the grid's via stacks was removed, LVS passes, DRC passes on the 212 windows that sign-off samples | run 14 | met |
 | Static IR drop, engine | 1.9% share | VDD 4.63 mV (0.73%) and VSS 4.30 mV (0.68%), on 134.2 mW for the accumulate pass (an estimate, the SRAM's power is not modelled) | run 14 | met |
@@ -114,7 +129,7 @@ ends the engine's figures below come from the runs named in the table.
 | Four-state check, final netlists | no control output unknown after reset | passed (208 s) | `scripts/xcheck`, run 14 | met |
 | Flat timing across both levels | pass | setup, hold and skew pass in every mode; clock-tree slew misses as above | `scripts/flat_timing`, run 14 | open |
 | Hand-off set and its trial | builds from the final databases, agrees with sign-off | 54 files; OpenSTA on the hand-off folder alone gives sign-off's worst setup and hold in every mode at SS and FF at both levels (within 0.005 ps), GDS and LEF agree on outline and pins | `make handoff`, `make handoff-trial`, run 14 | met |
-| One `make signoff` from an empty `build/` | within 5 hours | not run in one go; stage times add up to about 9.2 hours, and the release build runs in parts (its first part: the tile in 1.4 hours, the engine to its main route's end in 2.4 more); an ECO in one route with a second round for its markers took 2.8 hours of routing against 3.6 hours, and left 9 pins over the slew limit (run 17); routability-driven placement cut the strip's overflow by a fifth at global route, not routed (run 18) | runs 06, 09, 11, 13, 14, 17, 18 and 19 | open |
+| One `make signoff` from an empty `build/` | within 5 hours | not run in one go; stage times add up to about 9.2 hours, and the release build runs in parts (its first part: the tile in 1.4 hours, the engine to its main route's end in 2.4 more; the ECO's route took 6,988 s, and the repair's route stopped three times on pins without an access point before it was given a full start); an ECO in one route with a second round for its markers took 2.8 hours of routing against 3.6 hours, and left 9 pins over the slew limit (run 17); routability-driven placement cut the strip's overflow by a fifth at global route, not routed (run 18) | runs 06, 09, 11, 13, 14, 17 to 20 | open |
 
 Open items stand in [signoff/pending](signoff/pending), each with its
 figure and cause. The SRAM's timing view is typical-only (derated by 10%
