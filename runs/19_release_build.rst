@@ -312,3 +312,52 @@ thread, where two runs from one database give the same result byte for
 byte (run 20), so that this build can be repeated exactly; it costs about
 9 minutes. Make was started on a clean checkout of that commit at 04:52
 on 2026-12-28 with ``make -k -j4 signoff SIGNOFF_FLAGS=--release``.
+
+This machine routes faster than the one before it. The stages so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+   * - Tile synthesis to clock tree (engine synthesis beside it)
+     - 6 min
+   * - Tile route, 14 threads
+     - 1,887 s
+   * - Tile finish and timing views
+     - 3 min
+   * - Engine floorplan, grid and global placement, 8 threads
+     - 11 min
+   * - Engine legalization, 1 thread
+     - 239 s
+   * - Engine clock tree, 1 thread
+     - 905 s
+   * - Tile sign-off with the release bars, beside the engine's clock tree
+     - 13 min
+   * - Engine main route, 12 threads
+     - 5,677 s
+   * - Engine extraction, scan-mode hold lists, ECO cells
+     - 6 min
+
+The tile passes again with the release bars and agrees with the record:
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sae_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+At one thread the engine's clock-tree stage ends with 65,941 instances,
+as run 09's did (65,940 in the first part at 8 threads). The main route
+ends with 19 markers after ten rounds, against 71 in the first part, and
+the ECO cells step reads:
+
+::
+
+    routed_setup_SS        -176.9 ps, TNS -35449.7 ps
+    routed_hold_FF         -25.3 ps, TNS -533.1 ps
+    setup_swaps            2441 to SL
+    hold_swaps             1406 to R
+    hold_cells             500 at 415 endpoints
+    slew_upsized           194
+    slew_buffers           44, 25 beside their drivers
+
