@@ -332,12 +332,12 @@ This machine routes faster than the one before it. The stages so far:
      - 239 s
    * - Engine clock tree, 1 thread
      - 905 s
-   * - Tile sign-off with the release bars, beside the engine's clock tree
-     - 13 min
+   * - Tile sign-off with the release bars, beside the engine's placement
+     - 12 min
    * - Engine main route, 12 threads
      - 5,677 s
    * - Engine extraction, scan-mode hold lists, ECO cells
-     - 6 min
+     - 5 min
 
 The tile passes again with the release bars and agrees with the record:
 
