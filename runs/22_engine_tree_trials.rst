@@ -111,6 +111,13 @@ Changes tried
      - 110.0 ps
      - -21.8 ps
 
+   * - J: E, with chains of buffers (one every 60 um at most) only to the
+       four lockup-latch clusters
+     - 196
+     - 109.8 ps, inside a chain around a tile
+     - 165.1 ps
+     - -5.6 ps
+
 Skew and hold are the global-route estimate's, at SS and FF, over the
 engine's 8,069 register and SRAM sinks. Run 14's routed tree, from the
 same kind of stage, read 89.7 ps of flat skew against the estimate's
@@ -129,7 +136,10 @@ the builder had sized for two to four loads. Moving the buffers without
 adding any (E) is the one change that improves skew (85.1 ps) and hold
 (-2.8 ps at FF), and it takes the worst pin from 133.3 to 96.1 ps, still
 well over 60 ps. Weaker leaf buffers (I) halve the load on the fifth-level
-nets but put the leaf nets over the limit.
+nets but put the leaf nets over the limit. Chains to the lockup latches
+alone (J) show that the latches count among the skew's sinks: they arrive
+80 ps late behind the chains, and the chains' own 60 um steps, laid around
+the tiles, still read 110 ps.
 
 What limits these changes is the builder's topology: it stops dividing
 the die at 15 sinks a region, a figure that only a fanout limit on the

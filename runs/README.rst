@@ -263,7 +263,7 @@ are given once the stage that measures them has run.
      - 94 hold cells, 10 slew buffers and 46 drivers upsized in the repair
    * - `22 <22_engine_tree_trials.rst>`_
      - sae_engine
-     - nine changes to the clock-tree stage on the release build's placement, judged at global route: the best (tree buffers moved, none added) takes the worst tree pin from 133.3 to 96.1 ps and skew from 101.9 to 85.1 ps at SS; every change stays over 60 ps; not routed
+     - ten changes to the clock-tree stage on the release build's placement, judged at global route: the best (tree buffers moved, none added) takes the worst tree pin from 133.3 to 96.1 ps and skew from 101.9 to 85.1 ps at SS; every change stays over 60 ps; not routed
      - -76.3 at global route (-84.6 before)
      -
      - -2.8 ps at FF at global route (-15.0 before)

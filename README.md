@@ -98,7 +98,7 @@ three cells, at 2 threads too, and at one thread they repeat byte for byte
 one thread. The tile's clock-slew misses in flat timing are all on the
 clock gates' branch of its tree, and eight gates a leaf buffer take that
 branch's worst input from 57.4 to 36.4 ps at global route, not routed yet
-([run 21](runs/21_tile_clock_gate_tree.rst)). Nine changes to the engine's own tree, tried inside its
+([run 21](runs/21_tile_clock_gate_tree.rst)). Ten changes to the engine's own tree, tried inside its
 clock-tree stage and judged at global route, all leave pins over 60 ps;
 the best moves the tree's buffers to their loads and takes the worst pin
 from 133.3 to 96.1 ps ([run 22](runs/22_engine_tree_trials.rst)).
@@ -122,7 +122,7 @@ from 133.3 to 96.1 ps ([run 22](runs/22_engine_tree_trials.rst)).
 | Engine clock insertion and skew, SS | 595 ps, 100 ps over every flop and SRAM | flat: 415.8 to 505.5 ps, 89.7 ps of skew over 48,803 flops and SRAMs; sign-off's clocks check (latency, skew, port skew, clock-pin slew) passes, 38 of 38 | `scripts/flat_timing`, `signoff run`, run 14 | met |
 | Engine setup, every mode and corner | no negative slack | +16.6 ps at SS, in sign-off and in flat timing | run 14 | met |
 | Engine hold, every mode and corner | no negative slack | sign-off: +7.7 ps at FF, every mode passes; flat timing: +5.5 ps at FF (-4.9 ps in run 13, on the update inputs into u_tile_4) | run 14 | met |
-| Engine clock-tree slew | 60 ps | sign-off's clock-pin slew items pass (42.0 ps at TT); flat timing reads 127.0 ps at SS at a leaf buffer's input, 100 um from its driver, with 192 of the engine's 9,523 tree pins over in run 13 on the same tree (run 09's); the tile's own tree reads 75.4 ps at SS at a leaf buffer's input, all on its clock gates' branch, which eight gates a leaf buffer take from 57.4 to 36.4 ps at global route (run 21, not routed); a split of the long engine nets, routed, left 98 markers (run 15); on nets over 55 ps the route was clean but a split buffer's input reads 77.7 ps (run 16); nine changes inside the clock-tree stage, judged at global route, leave the worst tree pin at 96.1 ps at best (133.3 ps before), with skew 85.1 ps (run 22, not routed) | runs 13 to 16, 21 and 22 | open |
+| Engine clock-tree slew | 60 ps | sign-off's clock-pin slew items pass (42.0 ps at TT); flat timing reads 127.0 ps at SS at a leaf buffer's input, 100 um from its driver, with 192 of the engine's 9,523 tree pins over in run 13 on the same tree (run 09's); the tile's own tree reads 75.4 ps at SS at a leaf buffer's input, all on its clock gates' branch, which eight gates a leaf buffer take from 57.4 to 36.4 ps at global route (run 21, not routed); a split of the long engine nets, routed, left 98 markers (run 15); on nets over 55 ps the route was clean but a split buffer's input reads 77.7 ps (run 16); ten changes inside the clock-tree stage, judged at global route, leave the worst tree pin at 96.1 ps at best (133.3 ps before), with skew 85.1 ps (run 22, not routed) | runs 13 to 16, 21 and 22 | open |
 | Engine signal slew | 320 ps | no pin over in any mode or corner | run 14 | met |
 | Engine routing, DRC, LVS | clean | 0 router markers after 1 of the grid's via stacks was removed, LVS passes, DRC passes on the 212 windows that sign-off samples | run 14 | met |
 | Static IR drop, engine | 1.9% share | VDD 4.63 mV (0.73%) and VSS 4.30 mV (0.68%), on 134.2 mW for the accumulate pass (an estimate, the SRAM's power is not modelled) | run 14 | met |
