@@ -174,7 +174,7 @@ lock,design,bench``) on the RTL of the commit that the README names.
        FF behind split nets and 75.4 ps of slew inside the tile's own tree
        (run 15); on nets over 55 ps only the route was clean, skew
        91.3 ps, and a split buffer's input read 77.7 ps against the
-       estimate's 54.6 ps (run 16); the split is off in the flow; nine
+       estimate's 54.6 ps (run 16); the split is off in the flow; ten
        changes inside the clock-tree stage, judged at global route, leave
        the worst tree pin at 96.1 ps at best, with 85.1 ps of skew (run 22,
        not routed); tile clocks check passed (run 06)
