@@ -361,3 +361,33 @@ the ECO cells step reads:
     slew_upsized           194
     slew_buffers           44, 25 beside their drivers
 
+The ECO's route took 4,644 s and ended with 34 markers (after rounds 0 to
+10: 36,997, 13,138, 12,549, 2,449, 1,072, 443, 276, 138, 77, 50, 34). The
+swaps on its extraction, then the scan modes and the repair step:
+
+::
+
+    routed_setup_SS        -37.6 ps, TNS -314.6 ps
+    routed_hold_FF         -0.6 ps, TNS -0.6 ps
+    setup_SS               9.5 ps, TNS 0.0 ps
+    hold_FF                -1.6 ps, TNS -1.6 ps
+    setup_swaps            203 to SL
+    hold_swaps             561 to R
+    slew_left              24 pins over the limit
+    shift: hold_swaps      8 to R
+    capture: hold_swaps    0 to R
+
+    marker_nets_ripped     29 of 32
+    clock_slew_before      190 of 9002 tree inputs over 60 ps, worst 124.5 ps, extracted
+    hold_cells             92 at 92 endpoints
+    hold_tile_inputs       62
+    slew_upsized           36
+    slew_buffers           8
+    nets_to_route          449
+    unwire: wires of 53173 nets taken off 6_repair_cells.odb, guides kept
+
+The repair's route started at 09:07 with every wire taken off and was in
+its fourth round at 09:50, with 2,687 markers after its third. The part
+ends there, at the end of the working session, and the next part starts
+with that route again. The engine's sign-off, its own checks and the
+hand-off follow it.
