@@ -88,7 +88,7 @@ access point (DRT-1231), each time on another untouched net, and now
 starts with every wire taken off and the guides kept, as the ECO's route
 does. That build was lost with its machine, and the release build runs
 again from an empty `build/` on commit 8ebd213. On this machine it reached
-the repair's route in 4.3 hours (tile route 1,887 s, engine main route
+the repair's route in 4.2 hours (tile route 1,887 s, engine main route
 5,677 s, the ECO's route 4,644 s), and the tile passes again with the
 release bars. Until it ends, the
 engine's figures below come from the runs named in the table, and the
