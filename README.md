@@ -135,7 +135,7 @@ from 133.3 to 96.1 ps ([run 22](runs/22_engine_tree_trials.rst)).
 | Four-state check, final netlists | no control output unknown after reset | passed (208 s) | `scripts/xcheck`, run 14 | met |
 | Flat timing across both levels | pass | setup, hold and skew pass in every mode; clock-tree slew misses as above | `scripts/flat_timing`, run 14 | open |
 | Hand-off set and its trial | builds from the final databases, agrees with sign-off | 54 files; OpenSTA on the hand-off folder alone gives sign-off's worst setup and hold in every mode at SS and FF at both levels (within 0.005 ps), GDS and LEF agree on outline and pins | `make handoff`, `make handoff-trial`, run 14 | met |
-| One `make signoff` from an empty `build/` | within 5 hours | not run in one go; stage times add up to about 9.2 hours, and the release build runs in parts (its first part: the tile in 1.4 hours, the engine to its main route's end in 2.4 more; the ECO's route took 6,988 s, and the repair's route stopped three times on pins without an access point before it was given a full start); an ECO in one route with a second round for its markers took 2.8 hours of routing against 3.6 hours, and left 9 pins over the slew limit (run 17); routability-driven placement cut the strip's overflow by a fifth at global route, not routed (run 18) | runs 06, 09, 11, 13, 14, 17 to 20 | open |
+| One `make signoff` from an empty `build/` | within 5 hours | not run in one go; stage times add up to about 9.2 hours on the first machine and an estimated 6.5 to 7 hours on this one, where the build reached the repair's route in 4.2 hours (run 19, fifth part); and the release build runs in parts (its first part: the tile in 1.4 hours, the engine to its main route's end in 2.4 more; the ECO's route took 6,988 s, and the repair's route stopped three times on pins without an access point before it was given a full start); an ECO in one route with a second round for its markers took 2.8 hours of routing against 3.6 hours, and left 9 pins over the slew limit (run 17); routability-driven placement cut the strip's overflow by a fifth at global route, not routed (run 18) | runs 06, 09, 11, 13, 14, 17 to 20 | open |
 
 Open items stand in [signoff/pending](signoff/pending), each with its
 figure and cause. The SRAM's timing view is typical-only (derated by 10%
