@@ -387,7 +387,7 @@ swaps on its extraction, then the scan modes and the repair step:
     unwire: wires of 53173 nets taken off 6_repair_cells.odb, guides kept
 
 The repair's route started at 09:07 with every wire taken off and was in
-its fourth round at 09:50, with 2,687 markers after its third. The part
+its tenth and last round at 10:45, with 2,687 markers after its third. The part
 ends there, at the end of the working session, and the next part starts
 with that route again. The engine's sign-off, its own checks and the
 hand-off follow it.
