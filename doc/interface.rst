@@ -160,8 +160,12 @@ A transfer is a four-phase handshake on ``cfg_clk``:
 #. The engine drops ``reg_ack``. The master starts the next transfer only
    after ``reg_ack`` is low.
 
-Request and acknowledge cross to ``clk`` through two-flop synchronizers, so a
-transfer takes about six ``cfg_clk`` cycles. Registers are 32 bits wide.
+Request and acknowledge cross to ``clk`` through two-flop synchronizers.
+``reg_ack`` rises at the third ``cfg_clk`` edge after the one that first
+samples ``reg_req``. A master that samples ``reg_ack`` on ``cfg_clk`` edges
+and answers at the next edge sees it high 5 cycles after it raised
+``reg_req``, and low 8 cycles after, so a transfer takes 8 ``cfg_clk``
+cycles. Registers are 32 bits wide.
 Reserved bits read as 0 and are ignored on write. Undefined addresses read as
 0 and ignore writes.
 
@@ -274,9 +278,14 @@ Where requests meet
        the state at the time of the access.
    * - TAP status read during a batch
      - Served normally, from a snapshot taken in the ``clk`` domain.
-   * - A register or TAP request pending when ``rst_n`` is released
-     - Acknowledged without effect; read data is undefined. The ``clk``
-       side executes only requests that it sees rise after its reset.
+   * - A register or TAP request near the release of ``rst_n``
+     - A request whose ``reg_req`` ``cfg_clk`` sampled high before
+       ``rst_n`` was released, or whose TAP Update came before it, is
+       acknowledged without effect, and its read data is undefined. One first
+       sampled, or updated, 3 ns or more after the release is executed. In
+       between, either can happen, since the ``clk`` side leaves reset at the
+       first or second ``clk`` edge after ``rst_n`` reaches its synchronizer
+       and executes only a request that it sees rise after that edge.
 
 TAP
 ---

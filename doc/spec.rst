@@ -346,8 +346,10 @@ Cycle budget
 ~~~~~~~~~~~~
 
 A uniform batch has 256 updates in every lane, keys spread evenly and drain
-ready held high. It is measured from the ``CTRL.START`` write to the last
-drain transfer and must take at most 1,800 cycles. The estimate below is for
+ready held high. It is measured in ``clk`` cycles from the rise of
+``reg_req`` of the ``CTRL.START`` write to the last drain transfer, and must
+take at most 1,800 cycles. The write's handshake takes 8 ``cfg_clk`` cycles
+(64 ``clk`` cycles) of that. The estimate below is for
 E = 40.
 
 .. list-table::
@@ -389,10 +391,10 @@ that was pending when ``rst_n`` fell, even with ``tck`` stopped, is so never
 run twice. Its own side of each crossing comes out of reset waiting for the
 acknowledge to be low before it sends a new request.
 
-A request made in the first ``cfg_clk`` cycle after ``rst_n`` is released
-reaches the ``clk`` side no earlier than one ``cfg_clk`` period (10 ns) after
-the release, while the ``clk`` side is out of reset 2.5 ns after it, so such a
-request is executed.
+A register request made in the first ``cfg_clk`` cycle after ``rst_n`` is
+released is first sampled one ``cfg_clk`` period (10 ns) after the release,
+later than the 3 ns after which the interface document has every request
+executed, so such a request is executed.
 
 .. list-table::
    :header-rows: 1

@@ -108,7 +108,7 @@ from 133.3 to 96.1 ps ([run 22](runs/22_engine_tree_trials.rst)).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Uniform batch, START to last drain | at most 1,800 cycles | 1,454 cycles | bench `+test=workload` | met |
+| Uniform batch, from the rise of `reg_req` of the `CTRL.START` write to the last drain transfer | at most 1,800 cycles | 1,454 cycles | bench `+test=workload` | met |
 | Testbench on the RTL and netlists | every run passes | bench 17 of 17, gate simulation 24 of 24 on the final netlists | `signoff run`, run 14 | met |
 | Coverage, lines and branches | 90% | tile 97.8% and 97.5%; engine 98.7% and 98.7% | run 06; run 14 | met |
 | Mutants caught | 26 of 30, 14 of 20 control | tile 30 of 30 and 20 of 20; engine 100% and 100% | run 06; run 14 | met |
