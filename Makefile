@@ -272,6 +272,11 @@ tools:
 
 include model/model.mk
 
+# bank read to adder operand latency of the uniform batch, on the RTL
+.PHONY: latency
+latency:
+	scripts/latency
+
 # engine grid's feed points against the sign-off configuration
 .PHONY: engine-sources
 engine-sources: $(ENGINE)/3_pdn.odb scripts/power_sources.tcl $(FLOW)

@@ -68,6 +68,9 @@ step early_tile signoff_run build/ci/early_tile.log signoff/sae_tile.toml -j 6 -
 step engine_synth make THREADS=6 engine-synth
 step early_engine signoff_run build/ci/early_engine.log signoff/sae_engine.toml -j 6 --early build/sae_engine/1_synth.v --out build/ci/early_engine
 
+# bank read to adder operand latency on the RTL
+step latency make -s latency
+
 # collect the function check
 wait "$function_job"
 function_status=$?

@@ -221,6 +221,29 @@ module sae_tb;
     say($sformatf("case %s loaded into slot %0d", name, slot));
   endtask
 
+  // build a case of three updates of 1.0 a lane, all to key 3312 + lane (entry 7 of range 5 at 40 entries)
+  task automatic make_one_key_case(int slot, string name);
+    int key;
+    int high;
+    int index;
+    for (int i = 0; i < CASE_WORDS; i++) begin
+      case_mem[slot*CASE_WORDS+i] = '0;
+    end
+    case_mem[slot*CASE_WORDS+ENTRIES_WORD] = 64'(SCRATCH_ENTRIES);
+    for (int lane = 0; lane < LANES; lane++) begin
+      key = 3312 + lane;
+      high = key / LANES;
+      index = ((high / SCRATCH_ENTRIES) * LANES + lane) * SCRATCH_ENTRIES + high % SCRATCH_ENTRIES;
+      case_mem[slot*CASE_WORDS+COUNT_BASE+lane] = 64'd3;
+      for (int item = 0; item < 3; item++) begin
+        case_mem[slot*CASE_WORDS+UPDATE_BASE+lane*MAX_COUNT+item] = {19'd0, 13'(key), 32'h3F80_0000};
+      end
+      case_mem[slot*CASE_WORDS+EXPECT_BASE+index] = {28'd0, KIND_EXACT, 32'h4040_0000};
+    end
+    slot_name[slot] = name;
+    say($sformatf("case %s built in slot %0d", name, slot));
+  endtask
+
   function automatic int lane_count(int slot, int lane);
     return int'(case_mem[slot*CASE_WORDS+COUNT_BASE+lane][8:0]);
   endfunction
@@ -233,6 +256,7 @@ module sae_tb;
   int send_item [LANES];
   int upd_stall_percent;
   bit upd_junk;
+  bit upd_gap;
   bit links_on;
   bit fabric_restart;
   longint scatter_transfers;
@@ -254,13 +278,16 @@ module sae_tb;
 
   always @(posedge clk) begin
     logic [63:0] word;
+    bit first_taken;
     for (int lane = 0; lane < LANES && (links_on || upd_valid != '0); lane++) begin
+      first_taken = 1'b0;
       if (upd_valid[lane] && upd_ready[lane]) begin
         if (send_pass[lane] == 1) begin
           scatter_transfers++;
           last_scatter_time = $realtime;
         end
         send_item[lane]++;
+        first_taken = send_item[lane] == 1;
       end
 
       // hold a waiting update, else offer the next one
@@ -268,7 +295,7 @@ module sae_tb;
         upd_valid[lane] <= 1'b0;
       end else if (!upd_valid[lane] || upd_ready[lane]) begin
         settle(lane);
-        if (send_batch[lane] < batch_slots.size() && !chance(upd_stall_percent)) begin
+        if (send_batch[lane] < batch_slots.size() && !(upd_gap && first_taken) && !chance(upd_stall_percent)) begin
           word = case_mem[batch_slots[send_batch[lane]]*CASE_WORDS+UPDATE_BASE+lane*MAX_COUNT+send_item[lane]];
           upd_valid[lane] <= 1'b1;
           upd_key[KEY_W*lane+:KEY_W] <= word[44:32];
@@ -283,6 +310,82 @@ module sae_tb;
       end
     end
     fabric_restart = 1'b0;
+  end
+
+  // Update ready check: once upd_ready is high in a pass, it stays high until the lane has taken its count
+
+  int ready_batch [LANES];
+  int ready_pass [LANES];
+  int ready_taken [LANES];
+  bit [LANES-1:0] ready_open;
+  bit [LANES-1:0] ready_stalled;
+  bit ready_armed;
+  longint ready_stall_cycles;
+
+  // move a lane's check past passes and batches that it has finished
+  function automatic void ready_settle(int lane);
+    while (ready_batch[lane] < batch_slots.size()
+           && ready_taken[lane] >= lane_count(batch_slots[ready_batch[lane]], lane)) begin
+      ready_taken[lane] = 0;
+      ready_open[lane] = 1'b0;
+      ready_stalled[lane] = 1'b0;
+      if (ready_pass[lane] == 0) begin
+        ready_pass[lane] = 1;
+      end else begin
+        ready_pass[lane] = 0;
+        ready_batch[lane]++;
+      end
+    end
+  endfunction
+
+  // start the check over at the first batch and arm it
+  function automatic void ready_restart();
+    for (int lane = 0; lane < LANES; lane++) begin
+      ready_batch[lane] = 0;
+      ready_pass[lane] = 0;
+      ready_taken[lane] = 0;
+    end
+    ready_open = '0;
+    ready_stalled = '0;
+    ready_armed = 1'b1;
+  endfunction
+
+  // Disarm at the first edge with rst_n low: the tiles drop upd_ready up to three cycles later, and the
+  // check stays off until the bench forgets its batches after the reset.
+  always @(posedge clk) begin
+    int count;
+    string pass;
+    if (!rst_n) begin
+      ready_armed = 1'b0;
+      ready_open = '0;
+      ready_stalled = '0;
+    end
+    for (int lane = 0; lane < LANES && ready_armed && (upd_ready != '0 || ready_open != '0); lane++) begin
+      ready_settle(lane);
+      if (ready_batch[lane] >= batch_slots.size()) begin
+        continue;
+      end
+      count = lane_count(batch_slots[ready_batch[lane]], lane);
+
+      // open the pass at its first ready cycle, then every cycle until the count is taken is a ready cycle
+      if (upd_ready[lane] === 1'b1) begin
+        ready_open[lane] = 1'b1;
+        ready_stalled[lane] = 1'b0;
+      end else if (ready_open[lane]) begin
+        ready_stall_cycles++;
+        if (!ready_stalled[lane]) begin
+          pass = ready_pass[lane] == 0 ? "count" : "scatter";
+          report_error($sformatf("lane %0d %s pass of case %s: upd_ready fell with %0d of %0d updates still to take",
+                                 lane, pass, slot_name[batch_slots[ready_batch[lane]]], count - ready_taken[lane], count));
+        end
+        ready_stalled[lane] = 1'b1;
+      end
+
+      if (upd_valid[lane] === 1'b1 && upd_ready[lane] === 1'b1) begin
+        ready_taken[lane]++;
+        ready_settle(lane);
+      end
+    end
   end
 
   // Drain checker: every sum against the model, lane by lane in order
@@ -431,6 +534,7 @@ module sae_tb;
       check_batch[lane] = 0;
       check_index[lane] = 0;
     end
+    ready_restart();
   endtask
 
   // take back the last batch handed over, which never started
@@ -442,6 +546,13 @@ module sae_tb;
         send_batch[lane] = batch_slots.size();
         send_pass[lane] = 0;
         send_item[lane] = 0;
+      end
+      if (ready_batch[lane] > batch_slots.size()) begin
+        ready_batch[lane] = batch_slots.size();
+        ready_pass[lane] = 0;
+        ready_taken[lane] = 0;
+        ready_open[lane] = 1'b0;
+        ready_stalled[lane] = 1'b0;
       end
     end
   endtask
@@ -821,6 +932,7 @@ module sae_tb;
     clk_wait(8);
     links_on = 1'b1;
     idle_check = 1'b0;
+    ready_restart();
     tap_idle(1);
   endtask
 
@@ -830,6 +942,9 @@ module sae_tb;
     end
     say($sformatf("checked %0d exact, %0d bound and %0d unchecked sums, %0d errors",
                   sums_exact, sums_bound, sums_unchecked, error_count));
+    if (ready_stall_cycles != 0) begin
+      say($sformatf("upd_ready was low inside a pass in %0d lane-cycles", ready_stall_cycles));
+    end
     if (error_count != 0) begin
       $display("BENCH FAIL: %s", test_name);
       $error("%0d errors", error_count);
@@ -865,9 +980,9 @@ module sae_tb;
     end
 
     // A slower read counter or crossbar still meets the budget, so the batch
-    // is also held to the figure measured on the design as it stands (1454
+    // is also held to the figure measured on the design as it stands (1376
     // cycles at 40 entries), which +max_cycles can move.
-    max_cycles = 1460;
+    max_cycles = 1380;
     void'($value$plusargs("max_cycles=%d", max_cycles));
     if (cycles > max_cycles) begin
       report_error($sformatf("the uniform batch took %0d cycles, over the %0d measured before", cycles, max_cycles));
@@ -911,14 +1026,23 @@ module sae_tb;
     finish_batch(slot_name[plan[3]]);
   endtask
 
-  // every update to one range, then to one key
+  // every update to one range, then to one key, then three updates a lane to one key with a sender pause
   task automatic test_skew();
     load_case(0, "skew_range");
     load_case(1, "skew_key");
+    make_one_key_case(2, "one_key_gap");
     upd_stall_percent = 10;
     drn_stall_percent = 10;
     run_batch(0, 40000);
     run_batch(1, 60000);
+
+    // Leave one idle cycle after the first transfer of each pass, then keep valid high. Two updates are
+    // then left, where upd_ready must not fall.
+    say("case one_key_gap: three updates a lane to one key, one idle cycle after the first transfer of each pass");
+    upd_stall_percent = 0;
+    upd_gap = 1'b1;
+    run_batch(2, 20000);
+    upd_gap = 1'b0;
   endtask
 
   task automatic test_special();
@@ -1620,6 +1744,8 @@ module sae_tb;
     upd_stall_percent = 0;
     drn_stall_percent = 0;
     upd_junk = 1'b0;
+    upd_gap = 1'b0;
+    ready_stall_cycles = 0;
     drain_hold = 1'b0;
     idle_check = 1'b0;
     drain_held = '0;
