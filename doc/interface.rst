@@ -129,11 +129,13 @@ Update link
 Each lane takes exactly the count that ``LANE_COUNT`` held at ``START`` in
 each of the two passes of a batch. ``upd_ready`` is low outside a pass, while
 the lane computes its bucket bases between the passes, once the lane has taken
-its count in a pass, and in reset. The sender streams the same updates in the
-same order in both passes. The key and value are sampled at the transfer.
+its count in a pass, and in reset. Within a pass it stays high until the
+lane has taken its count, whatever cycles the sender leaves empty, so updates
+sent back to back are never stalled. The sender streams the same updates in
+the same order in both passes. The key and value are sampled at the transfer.
 
 A lane with a count of 0 takes no update. The lane has no end marker: an
-update sent after the count is not taken, and waits for the next batch.
+update sent after the count is not taken, and waits for the next pass.
 
 Drain link
 ----------
@@ -254,9 +256,10 @@ Where requests meet
      - Both are taken without a stall. The pointer is read, incremented and
        written in one cycle.
    * - Records to one scratchpad entry
-     - They are added one after the other in an order that is not specified.
-       A record waits while an earlier one for the same entry is in the
-       adder.
+     - They are added one after the other. Records of one lane to one key
+       are added in the order that lane took them, and records of different
+       lanes in an order that is not specified. A record waits while an
+       earlier one for the same entry is in the adder.
    * - A record of range ``r+1`` and the drain of range ``r``
      - The record waits until the drain has read and cleared its entry.
    * - ``LANE_COUNT`` write during a batch
@@ -358,11 +361,11 @@ that domain.
      - Effect
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - Ends the batch and MBIST and clears the ``clk`` domain: the lanes,
-       sequencer, register file, MBIST results. It takes effect in the
-       tiles three ``clk`` cycles after it is asserted, and the update and
-       drain links are idle from then until a new ``START``. Bank contents
-       are kept.
+     - Ends the batch and MBIST and clears the ``clk`` domain: the lanes
+       with their scratchpads, sequencer, register file, MBIST results. It
+       takes effect in the tiles three ``clk`` cycles after it is asserted,
+       and the update and drain links are idle from then until a new
+       ``START``. Bank contents are kept.
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
      - Clears the register port's ``cfg_clk`` side. A transfer that it cuts

@@ -168,16 +168,17 @@ Each lane of a tile holds these units, in data-flow order.
    * - Unit
      - Contents
    * - ``upd_in``
-     - Two-entry skid buffer at the update link, so ``upd_ready`` comes from
-       a flop. Counts the updates taken in the pass.
+     - The ``upd_ready`` flop, which counts the port's transfer in its own
+       cycle, and the count of updates taken in the pass.
    * - ``bucket_ptr``
      - Pointer file of R 9-bit counters, the count and scatter loop, the
        prefix sum, the scatter write and the bucket limit for the read
        counter.
    * - ``xbar_in``
      - Record FIFO of 8 from which the oldest record that may go is picked.
+       An arriving record is picked at once when no slot may go.
    * - ``acc``
-     - Scratchpad of E x 32 flops, a clock gate per entry, read stage,
+     - Scratchpad of E x 32 flops, a clock gate per entry, entry read,
        three-stage FP32 adder, write back, credit return and the drain
        reader.
    * - ``drn_out``
@@ -207,21 +208,23 @@ Accumulate pipeline
      - pipeline register
    * - c4
      - tile, spine edge
-     - tile input register, written into the record FIFO
+     - tile input register, key split into range and entry
    * - c5
      - tile
-     - pick from the FIFO, hazard check, pick register
-   * - c6
-     - tile
-     - entry read, adder operand register
-   * - c7 to c9
+     - hazard check and pick from the FIFO or the input register, entry
+       read, adder operand register
+   * - c6 to c8
      - tile
      - adder stages, the last writes the entry
 
-A record picked in cycle ``t`` writes its entry at the end of cycle ``t+4``.
-A record may be picked when its range is the lane's current range, its entry
-is not in the read stage or the first two adder stages, and the drain (if it
-runs) has passed its entry. No forwarding is needed. The head buffer has four
+Bank read to adder input takes five cycles. A record that can't be picked in
+c5 is written into the FIFO and picked from there in a later cycle. A record
+picked in cycle ``t`` writes its entry at the end of cycle ``t+3``. A record
+may be picked when its range is the lane's current range, its entry is not in
+one of the three adder stages, and the drain (if it runs) has passed its
+entry. No forwarding is needed. The checks read only the key, so a record
+waiting in the FIFO and an arriving record of the same key are held alike,
+and the records of one key keep their order. The head buffer has four
 entries, so a bank can be read every cycle while its grants take four cycles
 to return.
 
@@ -264,9 +267,13 @@ Spine
 Tile boundary
 ~~~~~~~~~~~~~
 
-Every tile port is registered on both sides, with no logic through the
-boundary. The tile receives a synchronous reset ``rst_n`` from the engine's
-synchronizer and registers it once more.
+Every tile port is registered on both sides, except two inputs that the links
+use in the cycle that they arrive. ``drn_ready`` is the advance enable of the
+drain link's output flops. ``upd_valid`` reaches the ``upd_ready`` flop
+through two gates, since the compare with the lane's count is prepared in
+flops. The crossbar key is split into range and entry ahead of the tile's
+input register. The tile receives a synchronous reset ``rst_n`` from the
+engine's synchronizer and registers it once more.
 
 .. list-table::
    :header-rows: 1

@@ -12,8 +12,8 @@ module acc
   output logic [RANGE_W-1:0]   current_range,
   output logic [2:0]           hold_valid,
   output logic [3*ENTRY_W-1:0] hold_entry,
-  output logic                 drain_active,
-  output logic [ENTRY_W-1:0]   drain_entry,
+  output logic [SCRATCH_ENTRIES-1:0] drain_hold,
+  output logic [SCRATCH_ENTRIES-1:0] drain_hold_next,
   input  logic                 pick_valid,
   input  logic [ENTRY_W-1:0]   pick_entry,
   input  logic [VALUE_W-1:0]   pick_value,
@@ -29,25 +29,7 @@ module acc
 
   logic [E-1:0][VALUE_W-1:0] entry_q;
 
-  // Register the pick (c5)
-  logic               pick_valid_q;
-  logic [ENTRY_W-1:0] pick_entry_q;
-  logic [VALUE_W-1:0] pick_value_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pick_valid_q <= 1'b0;
-    end else begin
-      pick_valid_q <= pick_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    pick_entry_q <= pick_entry;
-    pick_value_q <= pick_value;
-  end
-
-  // Read the entry into the operands (c6)
+  // Read the picked entry into the operands (c5)
   logic               operand_valid_q;
   logic [ENTRY_W-1:0] operand_entry_q;
   logic [VALUE_W-1:0] operand_sum_q;
@@ -57,17 +39,17 @@ module acc
     if (!rst_n) begin
       operand_valid_q <= 1'b0;
     end else begin
-      operand_valid_q <= pick_valid_q;
+      operand_valid_q <= pick_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    operand_entry_q <= pick_entry_q;
-    operand_sum_q <= entry_q[pick_entry_q];
-    operand_value_q <= pick_value_q;
+    operand_entry_q <= pick_entry;
+    operand_sum_q <= entry_q[pick_entry];
+    operand_value_q <= pick_value;
   end
 
-  // Add (c7 to c9), carrying the entry alongside
+  // Add (c6 to c8), carrying the entry alongside
   logic [VALUE_W-1:0] add_sum;
   logic               stage1_valid_q;
   logic [ENTRY_W-1:0] stage1_entry_q;
@@ -97,8 +79,8 @@ module acc
   end
 
   // Hold back picks of entries in flight
-  assign hold_valid = {stage1_valid_q, operand_valid_q, pick_valid_q};
-  assign hold_entry = {stage1_entry_q, operand_entry_q, pick_entry_q};
+  assign hold_valid = {stage2_valid_q, stage1_valid_q, operand_valid_q};
+  assign hold_entry = {stage2_entry_q, stage1_entry_q, operand_entry_q};
 
   // Return a credit per write-back
   assign credit = stage2_valid_q;
@@ -145,8 +127,29 @@ module acc
     end
   end
 
-  assign drain_active = drain_active_q;
-  assign drain_entry = drain_entry_q;
+  // Hold back the entries that the drain has not passed yet. The mask
+  // carries drain_active_q and drain_entry_q decoded, so the pick reads one
+  // bit for its entry in place of a compare.
+  logic [E-1:0] drain_hold_q;
+
+  always_comb begin
+    drain_hold_next = drain_hold_q;
+    if (drain_command) begin
+      drain_hold_next = '1;
+    end else if (drain_read) begin
+      drain_hold_next[drain_entry_q] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_hold_q <= '0;
+    end else begin
+      drain_hold_q <= drain_hold_next;
+    end
+  end
+
+  assign drain_hold = drain_hold_q;
   assign push = drain_read;
   assign push_data = entry_q[drain_entry_q];
 

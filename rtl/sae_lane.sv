@@ -9,6 +9,7 @@ module sae_lane
   input  logic [1:0]          command,
   input  logic [RANGE_W-1:0]  command_range,
   input  logic [COUNT_W-1:0]  batch_count,
+  input  logic                port_valid,
   input  logic                upd_valid,
   input  logic [KEY_W-1:0]    upd_key,
   input  logic [VALUE_W-1:0]  upd_value,
@@ -22,7 +23,9 @@ module sae_lane
   output logic [LIMIT_W-1:0]  bank_limit,
   output logic [RANGE_W-1:0]  bank_limit_range,
   input  logic                xbar_valid,
-  input  logic [KEY_HI_W-1:0] xbar_key,
+  input  logic [RANGE_W-1:0]  xbar_range,
+  input  logic [ENTRY_W-1:0]  xbar_entry,
+  input  logic [SCRATCH_ENTRIES-1:0] xbar_entry_hot,
   input  logic [VALUE_W-1:0]  xbar_value,
   output logic                xbar_credit,
   output logic                scattered,
@@ -122,6 +125,7 @@ module sae_lane
     .pass_start(pass_start),
     .pass_open (pass_open),
     .count     (count_q),
+    .port_valid(port_valid),
     .in_valid  (upd_valid),
     .in_key    (upd_key),
     .in_value  (upd_value),
@@ -156,8 +160,8 @@ module sae_lane
   logic [RANGE_W-1:0]   current_range;
   logic [2:0]           hold_valid;
   logic [3*ENTRY_W-1:0] hold_entry;
-  logic                 drain_active;
-  logic [ENTRY_W-1:0]   drain_entry;
+  logic [SCRATCH_ENTRIES-1:0] drain_hold;
+  logic [SCRATCH_ENTRIES-1:0] drain_hold_next;
   logic                 pick_valid;
   logic [ENTRY_W-1:0]   pick_entry;
   logic [VALUE_W-1:0]   pick_value;
@@ -166,13 +170,15 @@ module sae_lane
     .clk          (clk),
     .rst_n        (rst_n),
     .in_valid     (xbar_valid),
-    .in_key_high  (xbar_key),
+    .in_range     (xbar_range),
+    .in_entry     (xbar_entry),
+    .in_entry_hot (xbar_entry_hot),
     .in_value     (xbar_value),
     .current_range(current_range),
     .hold_valid   (hold_valid),
     .hold_entry   (hold_entry),
-    .drain_active (drain_active),
-    .drain_entry  (drain_entry),
+    .drain_hold   (drain_hold),
+    .drain_hold_next(drain_hold_next),
     .pick_valid   (pick_valid),
     .pick_entry   (pick_entry),
     .pick_value   (pick_value)
@@ -194,8 +200,8 @@ module sae_lane
     .current_range      (current_range),
     .hold_valid         (hold_valid),
     .hold_entry         (hold_entry),
-    .drain_active       (drain_active),
-    .drain_entry        (drain_entry),
+    .drain_hold         (drain_hold),
+    .drain_hold_next    (drain_hold_next),
     .pick_valid         (pick_valid),
     .pick_entry         (pick_entry),
     .pick_value         (pick_value),

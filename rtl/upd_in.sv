@@ -8,6 +8,7 @@ module upd_in
   input  logic               pass_start,
   input  logic               pass_open,
   input  logic [COUNT_W-1:0] count,
+  input  logic               port_valid,
   input  logic               in_valid,
   input  logic [KEY_W-1:0]   in_key,
   input  logic [VALUE_W-1:0] in_value,
@@ -18,9 +19,8 @@ module upd_in
   output logic               pass_taken
 );
 
-  // Track ready through the port register and the input register
+  // Line up ready with the registered input
   logic ready_q;
-  logic ready_port_q;
   logic ready_sampled_q;
   logic take;
 
@@ -29,59 +29,16 @@ module upd_in
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_port_q <= 1'b0;
       ready_sampled_q <= 1'b0;
     end else begin
-      ready_port_q <= ready_q;
-      ready_sampled_q <= ready_port_q;
+      ready_sampled_q <= ready_q;
     end
   end
 
-  // Buffer updates, bypassed while empty
-  logic [1:0][RECORD_W-1:0] slot_q;
-  logic [1:0]               fill_q;
-  logic                     write_index_q;
-  logic                     read_index_q;
-  logic                     push;
-  logic                     pop;
-  logic [1:0]               fill_next;
-
-  assign push = take && ((fill_q != 2'd0) || !pass_open);
-  assign pop = pass_open && (fill_q != 2'd0);
-  assign fill_next = fill_q + {1'b0, push} - {1'b0, pop};
-
-  always_ff @(posedge clk) begin
-    if (push) begin
-      slot_q[write_index_q] <= {in_key, in_value};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fill_q <= 2'd0;
-      write_index_q <= 1'b0;
-      read_index_q <= 1'b0;
-    end else begin
-      fill_q <= fill_next;
-      if (push) begin
-        write_index_q <= !write_index_q;
-      end
-      if (pop) begin
-        read_index_q <= !read_index_q;
-      end
-    end
-  end
-
-  // Pass the oldest update on
-  assign out_valid = pass_open && ((fill_q != 2'd0) || take);
-
-  always_comb begin
-    if (fill_q != 2'd0) begin
-      {out_key, out_value} = slot_q[read_index_q];
-    end else begin
-      {out_key, out_value} = {in_key, in_value};
-    end
-  end
+  // Pass each update on as it is taken
+  assign out_valid = take;
+  assign out_key = in_key;
+  assign out_value = in_value;
 
   // Count the updates taken in the pass
   logic [COUNT_W-1:0] taken_q;
@@ -96,15 +53,23 @@ module upd_in
     end
   end
 
-  assign pass_taken = (taken_q == count) && (fill_q == 2'd0);
+  assign pass_taken = taken_q == count;
 
-  // Raise ready only while the updates taken plus the two ready cycles still
-  // in flight stay below the count, so that no update beyond it is taken
-  logic [COUNT_W:0] committed;
+  // Keep ready high until the count is reached. The transfers before this
+  // cycle are the updates taken so far plus the one arriving now; the port's
+  // own transfer in this cycle only selects between the two prepared
+  // compares, so upd_valid passes two gates on its way to the ready flop.
+  logic [COUNT_W:0] transfers_seen;
+  logic             below_count;
+  logic             below_count_after;
+  logic             port_transfer;
   logic             ready_next;
 
-  assign committed = {1'b0, taken_q} + {{COUNT_W{1'b0}}, take} + {{COUNT_W{1'b0}}, ready_q} + {{COUNT_W{1'b0}}, ready_port_q};
-  assign ready_next = pass_open && !pass_start && (committed < {1'b0, count}) && (fill_next == 2'd0);
+  assign transfers_seen = {1'b0, taken_q} + {{COUNT_W{1'b0}}, take};
+  assign below_count = transfers_seen < {1'b0, count};
+  assign below_count_after = (transfers_seen + 1'b1) < {1'b0, count};
+  assign port_transfer = port_valid && ready_q;
+  assign ready_next = pass_open && !pass_start && (port_transfer ? below_count_after : below_count);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -125,8 +90,8 @@ module upd_in
     end
   end
 
-  // Check the buffer never overflows
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !push || (fill_q != 2'd2));
+  // Check every update arrives inside its pass and within the count
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !take || (pass_open && (taken_q != count)));
 `endif
 
 endmodule

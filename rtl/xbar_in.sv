@@ -6,26 +6,21 @@ module xbar_in
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 in_valid,
-  input  logic [KEY_HI_W-1:0]  in_key_high,
+  input  logic [RANGE_W-1:0]   in_range,
+  input  logic [ENTRY_W-1:0]   in_entry,
+  input  logic [SCRATCH_ENTRIES-1:0] in_entry_hot,
   input  logic [VALUE_W-1:0]   in_value,
   input  logic [RANGE_W-1:0]   current_range,
   input  logic [2:0]           hold_valid,
   input  logic [3*ENTRY_W-1:0] hold_entry,
-  input  logic                 drain_active,
-  input  logic [ENTRY_W-1:0]   drain_entry,
+  input  logic [SCRATCH_ENTRIES-1:0] drain_hold,
+  input  logic [SCRATCH_ENTRIES-1:0] drain_hold_next,
   output logic                 pick_valid,
   output logic [ENTRY_W-1:0]   pick_entry,
   output logic [VALUE_W-1:0]   pick_value
 );
 
   localparam int DEPTH = XBAR_FIFO_DEPTH;
-
-  // Split the key on the way in
-  logic [RANGE_W-1:0] in_range;
-  logic [ENTRY_W-1:0] in_entry;
-
-  assign in_range = RANGE_W'(in_key_high / KEY_HI_W'(SCRATCH_ENTRIES));
-  assign in_entry = ENTRY_W'(in_key_high % KEY_HI_W'(SCRATCH_ENTRIES));
 
   // Hold the slots and their ages; older_q[i][j] is set when slot i is older than slot j
   logic [DEPTH-1:0]              valid_q;
@@ -34,20 +29,20 @@ module xbar_in
   logic [DEPTH-1:0][VALUE_W-1:0] value_q;
   logic [DEPTH-1:0][DEPTH-1:0]   older_q;
 
-  // Write into the lowest free slot
-  logic [DEPTH-1:0] free;
-  logic [DEPTH-1:0] write_select;
+  // Look up the drain's hold a cycle ahead. held_q[i] is the drain_hold bit
+  // of slot i's entry, and the arriving record's bit comes from its one-hot
+  // entry, so the pick reads no entry-indexed mux.
+  logic [DEPTH-1:0] held_q;
+  logic             in_held;
+  logic             in_held_next;
 
-  assign free = ~valid_q;
+  assign in_held = (in_entry_hot & drain_hold) != '0;
+  assign in_held_next = (in_entry_hot & drain_hold_next) != '0;
 
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      write_select[i] = in_valid && free[i] && ((free & ((DEPTH'(1) << i) - 1'b1)) == '0);
-    end
-  end
-
-  // Check each slot against the entries in the read stage and the first two adder stages
+  // Check each slot and the arriving record against the entries in the
+  // three adder stages and against the drain
   logic [DEPTH-1:0] may_go;
+  logic             in_may_go;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -57,9 +52,40 @@ module xbar_in
           may_go[i] = 1'b0;
         end
       end
-      if (drain_active && (entry_q[i] >= drain_entry)) begin
+      if (held_q[i]) begin
         may_go[i] = 1'b0;
       end
+    end
+  end
+
+  always_comb begin
+    in_may_go = in_valid && (in_range == current_range);
+    for (int k = 0; k < 3; k++) begin
+      if (hold_valid[k] && (hold_entry[k*ENTRY_W +: ENTRY_W] == in_entry)) begin
+        in_may_go = 1'b0;
+      end
+    end
+    if (in_held) begin
+      in_may_go = 1'b0;
+    end
+  end
+
+  // Pass the arriving record straight on when no slot may go. A slot that
+  // holds its key can't go either, since the checks read only the key, so
+  // the records of one key keep their order.
+  logic bypass;
+
+  assign bypass = in_may_go && (may_go == '0);
+
+  // Write into the lowest free slot
+  logic [DEPTH-1:0] free;
+  logic [DEPTH-1:0] write_select;
+
+  assign free = ~valid_q;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      write_select[i] = in_valid && !bypass && free[i] && ((free & ((DEPTH'(1) << i) - 1'b1)) == '0);
     end
   end
 
@@ -78,9 +104,9 @@ module xbar_in
   end
 
   always_comb begin
-    pick_valid = may_go != '0;
-    pick_entry = '0;
-    pick_value = '0;
+    pick_valid = (may_go != '0) || bypass;
+    pick_entry = {ENTRY_W{bypass}} & in_entry;
+    pick_value = {VALUE_W{bypass}} & in_value;
     for (int i = 0; i < DEPTH; i++) begin
       pick_entry = pick_entry | ({ENTRY_W{pick_select[i]}} & entry_q[i]);
       pick_value = pick_value | ({VALUE_W{pick_select[i]}} & value_q[i]);
@@ -106,6 +132,13 @@ module xbar_in
     end
   end
 
+  // Follow the drain in each slot
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      held_q[i] <= write_select[i] ? in_held_next : drain_hold_next[entry_q[i]];
+    end
+  end
+
   // Age a new record behind every other slot
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -128,6 +161,11 @@ module xbar_in
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end
+  end
+
+  // Check each slot's hold bit against the drain's mask
+  for (genvar i = 0; i < DEPTH; i++) begin : g_held_check
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !valid_q[i] || (held_q[i] == drain_hold[entry_q[i]]));
   end
 
   // Check a slot is free for every arrival, as the credits promise
