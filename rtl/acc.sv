@@ -10,6 +10,7 @@ module acc
   input  logic                 drain_command,
   input  logic [RANGE_W-1:0]   drain_command_range,
   output logic [RANGE_W-1:0]   current_range,
+  output logic [RANGE_W-1:0]   current_range_next,
   output logic [2:0]           hold_valid,
   output logic [3*ENTRY_W-1:0] hold_entry,
   output logic [SCRATCH_ENTRIES-1:0] drain_hold,
@@ -88,12 +89,17 @@ module acc
   // Track the current range
   logic [RANGE_W-1:0] current_range_q;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    current_range_next = current_range_q;
     if (!rst_n || start) begin
-      current_range_q <= '0;
+      current_range_next = '0;
     end else if (drain_command) begin
-      current_range_q <= drain_command_range + 1'b1;
+      current_range_next = drain_command_range + 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    current_range_q <= current_range_next;
   end
 
   assign current_range = current_range_q;

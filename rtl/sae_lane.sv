@@ -158,6 +158,7 @@ module sae_lane
 
   // Queue the crossbar records
   logic [RANGE_W-1:0]   current_range;
+  logic [RANGE_W-1:0]   current_range_next;
   logic [2:0]           hold_valid;
   logic [3*ENTRY_W-1:0] hold_entry;
   logic [SCRATCH_ENTRIES-1:0] drain_hold;
@@ -175,6 +176,7 @@ module sae_lane
     .in_entry_hot (xbar_entry_hot),
     .in_value     (xbar_value),
     .current_range(current_range),
+    .current_range_next(current_range_next),
     .hold_valid   (hold_valid),
     .hold_entry   (hold_entry),
     .drain_hold   (drain_hold),
@@ -198,6 +200,7 @@ module sae_lane
     .drain_command      (drain_command),
     .drain_command_range(command_range),
     .current_range      (current_range),
+    .current_range_next (current_range_next),
     .hold_valid         (hold_valid),
     .hold_entry         (hold_entry),
     .drain_hold         (drain_hold),

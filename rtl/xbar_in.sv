@@ -11,6 +11,7 @@ module xbar_in
   input  logic [SCRATCH_ENTRIES-1:0] in_entry_hot,
   input  logic [VALUE_W-1:0]   in_value,
   input  logic [RANGE_W-1:0]   current_range,
+  input  logic [RANGE_W-1:0]   current_range_next,
   input  logic [2:0]           hold_valid,
   input  logic [3*ENTRY_W-1:0] hold_entry,
   input  logic [SCRATCH_ENTRIES-1:0] drain_hold,
@@ -29,14 +30,22 @@ module xbar_in
   logic [DEPTH-1:0][VALUE_W-1:0] value_q;
   logic [DEPTH-1:0][DEPTH-1:0]   older_q;
 
-  // Look up the drain's hold a cycle ahead. held_q[i] is the drain_hold bit
-  // of slot i's entry, and the arriving record's bit comes from its one-hot
-  // entry, so the pick reads no entry-indexed mux.
+  // Check the slots a cycle ahead, so the pick starts from flops.
+  // range_ok_q[i] compares slot i's range with the current range,
+  // busy_q[i] its entry with the last two adder stages, and held_q[i] is
+  // the drain_hold bit of its entry. The arriving record's drain bit comes
+  // from its one-hot entry, so the pick reads no entry-indexed mux.
+  logic [DEPTH-1:0] range_ok_q;
+  logic [DEPTH-1:0] busy_q;
   logic [DEPTH-1:0] held_q;
   logic             in_held;
+  logic             in_range_ok_next;
+  logic             in_busy_next;
   logic             in_held_next;
 
   assign in_held = (in_entry_hot & drain_hold) != '0;
+  assign in_range_ok_next = in_range == current_range_next;
+  assign in_busy_next = (hold_valid[0] && (hold_entry[0 +: ENTRY_W] == in_entry)) || (hold_valid[1] && (hold_entry[ENTRY_W +: ENTRY_W] == in_entry));
   assign in_held_next = (in_entry_hot & drain_hold_next) != '0;
 
   // Check each slot and the arriving record against the entries in the
@@ -46,13 +55,8 @@ module xbar_in
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      may_go[i] = valid_q[i] && (range_q[i] == current_range);
-      for (int k = 0; k < 3; k++) begin
-        if (hold_valid[k] && (hold_entry[k*ENTRY_W +: ENTRY_W] == entry_q[i])) begin
-          may_go[i] = 1'b0;
-        end
-      end
-      if (held_q[i]) begin
+      may_go[i] = valid_q[i] && range_ok_q[i] && !busy_q[i] && !held_q[i];
+      if (hold_valid[0] && (hold_entry[0 +: ENTRY_W] == entry_q[i])) begin
         may_go[i] = 1'b0;
       end
     end
@@ -132,10 +136,18 @@ module xbar_in
     end
   end
 
-  // Follow the drain in each slot
+  // Prepare each slot's checks for the next cycle
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      held_q[i] <= write_select[i] ? in_held_next : drain_hold_next[entry_q[i]];
+      if (write_select[i]) begin
+        range_ok_q[i] <= in_range_ok_next;
+        busy_q[i] <= in_busy_next;
+        held_q[i] <= in_held_next;
+      end else begin
+        range_ok_q[i] <= range_q[i] == current_range_next;
+        busy_q[i] <= (hold_valid[0] && (hold_entry[0 +: ENTRY_W] == entry_q[i])) || (hold_valid[1] && (hold_entry[ENTRY_W +: ENTRY_W] == entry_q[i]));
+        held_q[i] <= drain_hold_next[entry_q[i]];
+      end
     end
   end
 
@@ -163,9 +175,24 @@ module xbar_in
     end
   end
 
-  // Check each slot's hold bit against the drain's mask
-  for (genvar i = 0; i < DEPTH; i++) begin : g_held_check
+  // Check each slot's prepared checks against the ones they stand for
+  logic [DEPTH-1:0] busy_now;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      busy_now[i] = 1'b0;
+      for (int k = 1; k < 3; k++) begin
+        if (hold_valid[k] && (hold_entry[k*ENTRY_W +: ENTRY_W] == entry_q[i])) begin
+          busy_now[i] = 1'b1;
+        end
+      end
+    end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot_check
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !valid_q[i] || (held_q[i] == drain_hold[entry_q[i]]));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !valid_q[i] || (range_ok_q[i] == (range_q[i] == current_range)));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !valid_q[i] || (busy_q[i] == busy_now[i]));
   end
 
   // Check a slot is free for every arrival, as the credits promise
