@@ -398,6 +398,7 @@ module sae_tb;
   int reset_quiet;
   int drn_stall_percent;
   bit drain_hold;
+  bit [LANES-1:0] drain_lane_hold;
   bit idle_check;
   longint sums_exact;
   longint sums_bound;
@@ -507,7 +508,7 @@ module sae_tb;
       end
       drain_held[lane] = links_on && drn_valid[lane] && !drn_ready[lane];
       drain_held_data[lane] = sum;
-      drn_ready[lane] <= links_on && !drain_hold && !chance(drn_stall_percent);
+      drn_ready[lane] <= links_on && !drain_hold && !chance(drn_stall_percent) && !drain_lane_hold[lane];
     end
 
     if (idle_check && (upd_ready !== '0 || drn_valid !== '0)) begin
@@ -1052,7 +1053,18 @@ module sae_tb;
     run_batch(0, 20000);
   endtask
 
-  // an empty range between two full ones, with drn_ready dropped mid-drain
+  // hold one lane's drn_ready low from a drain position of that lane while the other lanes run on
+  task automatic hold_lane(int lane, int batch, int position, int cycles);
+    while (check_batch[lane] == batch && check_index[lane] < position) begin
+      @(posedge clk);
+    end
+    drain_lane_hold[lane] = 1'b1;
+    clk_wait(cycles);
+    drain_lane_hold[lane] = 1'b0;
+    say($sformatf("drn_ready of lane %0d alone held low for %0d cycles at drain position %0d", lane, cycles, position));
+  endtask
+
+  // an empty range between two full ones, with drn_ready dropped mid-drain on every lane, then on one lane
   task automatic test_drain();
     int holds [6];
     load_case(0, "drain_gap");
@@ -1076,6 +1088,23 @@ module sae_tb;
     end
     wait_drained(1, 40000);
     finish_batch("drain_gap");
+    clear_status();
+
+    // Hold lane 0 in range 2, lane 1 in range 4 and lane 10 in range 6, each followed by an empty range,
+    // with the other lanes at full speed. The empty range is added long before the held lane ends its
+    // drain, so only the held lane's drained report keeps the next DRAIN back, and a drain cut short
+    // loses sums, which shifts every later sum of the lane.
+    say("START of case drain_gap again, with drn_ready held low on one lane at a time");
+    drn_stall_percent = 0;
+    hand_batch(0);
+    write_start();
+    hold_lane(0, 1, 2 * SCRATCH_ENTRIES + 9, pick(150, 200));
+    hold_lane(1, 1, 4 * SCRATCH_ENTRIES + 9, pick(150, 200));
+    hold_lane(1, 1, 5 * SCRATCH_ENTRIES - 1, pick(150, 200));
+    hold_lane(10, 1, 6 * SCRATCH_ENTRIES + 13, pick(150, 200));
+    hold_lane(10, 1, 7 * SCRATCH_ENTRIES - 1, pick(150, 200));
+    wait_drained(2, 40000);
+    finish_batch("drain_gap with one lane held");
   endtask
 
   // register port behaviour
@@ -1747,6 +1776,7 @@ module sae_tb;
     upd_gap = 1'b0;
     ready_stall_cycles = 0;
     drain_hold = 1'b0;
+    drain_lane_hold = '0;
     idle_check = 1'b0;
     drain_held = '0;
     reset_quiet = 0;
