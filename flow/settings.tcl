@@ -109,10 +109,9 @@ set place_density 0.70
 # Slew, capacitance and fanout repair at placement: whether it runs on
 # estimated wires, and its margins in percent. It ran on the kit's wire-load
 # models before any estimate through run 08, which left the engine 232 pins
-# over 320 ps after routing. The tile signed off that way (run 06) and keeps
-# it until it is placed again.
-set repair_on_estimate(sae_tile) 0
+# over 320 ps after routing, and the tile 94 pins in run 23.
+set repair_on_estimate(sae_tile) 1
 set repair_on_estimate(sae_engine) 1
-set design_margins(sae_tile) {}
+set design_margins(sae_tile) {-slew_margin 20 -cap_margin 10}
 set design_margins(sae_engine) {-slew_margin 20 -cap_margin 10}
 set tap_distance 25

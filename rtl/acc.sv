@@ -15,6 +15,8 @@ module acc
   output logic [3*ENTRY_W-1:0] hold_entry,
   output logic [SCRATCH_ENTRIES-1:0] drain_hold,
   output logic [SCRATCH_ENTRIES-1:0] drain_hold_next,
+  output logic                 drain_clear,
+  output logic [ENTRY_W-1:0]   drain_entry,
   input  logic                 pick_valid,
   input  logic [ENTRY_W-1:0]   pick_entry,
   input  logic [VALUE_W-1:0]   pick_value,
@@ -157,6 +159,8 @@ module acc
 
   assign drain_hold = drain_hold_q;
   assign push = drain_read;
+  assign drain_clear = drain_read;
+  assign drain_entry = drain_entry_q;
   assign push_data = entry_q[drain_entry_q];
 
   // Report the range once its last sum has left the link

@@ -163,6 +163,8 @@ module sae_lane
   logic [3*ENTRY_W-1:0] hold_entry;
   logic [SCRATCH_ENTRIES-1:0] drain_hold;
   logic [SCRATCH_ENTRIES-1:0] drain_hold_next;
+  logic                 drain_clear;
+  logic [ENTRY_W-1:0]   drain_entry;
   logic                 pick_valid;
   logic [ENTRY_W-1:0]   pick_entry;
   logic [VALUE_W-1:0]   pick_value;
@@ -181,6 +183,9 @@ module sae_lane
     .hold_entry   (hold_entry),
     .drain_hold   (drain_hold),
     .drain_hold_next(drain_hold_next),
+    .drain_start  (drain_command),
+    .drain_clear  (drain_clear),
+    .drain_entry  (drain_entry),
     .pick_valid   (pick_valid),
     .pick_entry   (pick_entry),
     .pick_value   (pick_value)
@@ -205,6 +210,8 @@ module sae_lane
     .hold_entry         (hold_entry),
     .drain_hold         (drain_hold),
     .drain_hold_next    (drain_hold_next),
+    .drain_clear        (drain_clear),
+    .drain_entry        (drain_entry),
     .pick_valid         (pick_valid),
     .pick_entry         (pick_entry),
     .pick_value         (pick_value),

@@ -16,6 +16,9 @@ module xbar_in
   input  logic [3*ENTRY_W-1:0] hold_entry,
   input  logic [SCRATCH_ENTRIES-1:0] drain_hold,
   input  logic [SCRATCH_ENTRIES-1:0] drain_hold_next,
+  input  logic                 drain_start,
+  input  logic                 drain_clear,
+  input  logic [ENTRY_W-1:0]   drain_entry,
   output logic                 pick_valid,
   output logic [ENTRY_W-1:0]   pick_entry,
   output logic [VALUE_W-1:0]   pick_value
@@ -33,7 +36,8 @@ module xbar_in
   // Check the slots a cycle ahead, so the pick starts from flops.
   // range_ok_q[i] compares slot i's range with the current range,
   // busy_q[i] its entry with the last two adder stages, and held_q[i] is
-  // the drain_hold bit of its entry. The arriving record's drain bit comes
+  // the drain_hold bit of its entry, set by a drain's start and cleared
+  // when the drain reads the entry. The arriving record's drain bit comes
   // from its one-hot entry, so the pick reads no entry-indexed mux.
   logic [DEPTH-1:0] range_ok_q;
   logic [DEPTH-1:0] busy_q;
@@ -146,7 +150,7 @@ module xbar_in
       end else begin
         range_ok_q[i] <= range_q[i] == current_range_next;
         busy_q[i] <= (hold_valid[0] && (hold_entry[0 +: ENTRY_W] == entry_q[i])) || (hold_valid[1] && (hold_entry[ENTRY_W +: ENTRY_W] == entry_q[i]));
-        held_q[i] <= drain_hold_next[entry_q[i]];
+        held_q[i] <= drain_start || (held_q[i] && !(drain_clear && (drain_entry == entry_q[i])));
       end
     end
   end
