@@ -1,8 +1,10 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and a
-second time later from the plan alone. Each finding below gives the failing
+The plan was reviewed against the requirements before design work, a
+second time later from the plan alone, and a third time for the changes to
+the update link and the accumulate pipeline that R19 and R20 brought
+(R21 to R24). Each finding below gives the failing
 case, its severity, the fix taken into the specification, and the test or run
 that covers it. Bench runs are named by their plusargs. The status column
 says whether the covering test or run has been run on the design and what it
@@ -251,6 +253,74 @@ lock,design,bench``) on the RTL of the commit that the README names.
      - Both are decided in one place in the ``clk`` domain. In a tie START is
        accepted and MBIST is refused and flagged.
      - ``+test=pending`` (sweep of offsets between the two requests)
+     - passed
+   * - R19
+     - high
+     - A lane with a count of 3 takes its first update, the sender leaves the
+       next ready cycle empty, takes the second, and offers the third in
+       cycle n+3, where ``upd_ready`` is low. Ready counted both ready cycles
+       still on their way through the tile's output and input registers as
+       taken updates, so it fell for one to three cycles whenever a ready
+       cycle went unused with fewer than three updates left.
+     - The ``upd_ready`` flop counts the port's transfer in its own cycle
+       (``upd_valid`` and ``upd_ready``), with the compares against the
+       count prepared in flops, so it stays high until the count is taken.
+     - the update-ready check, on in every bench run; the ``one_key_gap``
+       case in ``+test=skew`` (count 3, one idle cycle after the first
+       transfer of each pass)
+     - passed
+   * - R20
+     - high
+     - The first record of the uniform batch, with no conflict, is read by
+       its bank and reaches the adder's operand register 7 cycles later,
+       where five are allowed: head buffer, crossbar output and pipeline
+       registers, tile input register, a FIFO slot, the pick register and
+       the operand register.
+     - An arriving record is picked at once when no FIFO slot may go, and
+       the pick, the hazard check and the entry read share c5. The key is
+       split ahead of the tile input register to fit that cycle.
+     - ``make latency`` (bank read to adder operand register of the uniform
+       batch, held to 5 cycles)
+     - passed, 5 cycles
+   * - R21
+     - medium
+     - ``rst_n`` reaches the tile, whose reset register falls at edge a. The
+       ``upd_ready`` flop is cleared by that register at edge a+1, so a
+       transfer can complete at a+1 while the lane is in reset, and the
+       update is dropped. ``drn_valid`` has the same one-cycle window.
+     - None in this change. The tile's ``upd_ready`` and ``drn_valid`` flops
+       were reset the same way before it, and the interface gives the links
+       as idle three cycles after ``rst_n`` is asserted.
+     - not covered: the bench's reset runs check the sums after each reset,
+       but not this edge
+     - open
+   * - R22
+     - medium
+     - The plan names no point at which the scratchpad is written to +0
+       other than the drain, so after power-up or a reset in the accumulate
+       pass the next batch would add to old sums.
+     - No fault in the design: ``rst_n`` opens every entry's clock gate and
+       clears it. The interface's reset table now says so.
+     - ``+test=reset_alone`` (``rst_n`` in the accumulate pass, then a batch
+       checked bit for bit)
+     - passed
+   * - R23
+     - low
+     - The update link said that an update sent after the count waits for
+       the next batch. In the count pass it is taken as the first update of
+       the scatter pass.
+     - The interface says that it waits for the next pass.
+     - not covered by a test; a wording fix
+     - fixed in the document
+   * - R24
+     - low
+     - The interface left the order of records to one entry unspecified,
+       while the specification keeps the order in which one lane took its
+       records, and the special run relies on it.
+     - The interface states the order for records of one lane to one key.
+       The FIFO's pass-by keeps it, since a waiting record of the same key
+       is held alike.
+     - ``+test=special`` (reaches -0 through a flushed negative partial sum)
      - passed
 
 Of the second review's cases, the example given for R17 (a rise of bit 0

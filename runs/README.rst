@@ -270,3 +270,12 @@ are given once the stage that measures them has run.
      - 0 gcells
      -
      - 65,941 instances after the tree before the changes
+   * - `23 <23_update_ready_and_latency.rst>`_ commit 028b20d
+     - sae_tile
+     - release build's tile on the mended RTL, to the finish and a whole sign-off run: fails on 94 slew pins and a die of 7,113.2 um2 against 7,100
+     - +5.2
+     - 0
+     - +8.3 ps at FF
+     - 0 gcells
+     - 0 router violations
+     - 6,725.8 um2 core, 4,387.8 um2 of cells

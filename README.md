@@ -28,13 +28,24 @@ runs that decided something are recorded in [runs/](runs/README.rst).
 RTL freeze: the RTL under `rtl/` was frozen at commit 84acc45. Two changes
 followed, each with a gate-simulation run as its reason: the tile's
 assertions start at the first reset (commits baeca70 and 5d37780). They are
-simulation guards, both synthesized netlists are unchanged by them, and the
-tile was signed off again on the second.
+simulation guards, and both synthesized netlists are unchanged by them.
 
-The tile is signed off: `signoff run signoff/sae_tile.toml --record` gave
-`SIGNOFF PASS sae_tile` (27 checks passed) on its GDS, in every mode at the
-slow, typical and fast corners, on the current RTL ([run 06](runs/06_tile_signoff.rst)
-for the layout, [run 10](runs/10_engine_eco.rst) for the last run).
+Commit 5805d1d changes the tile's RTL to meet Requirement 2 in full
+([run 23](runs/23_update_ready_and_latency.rst)). `upd_ready` now stays high
+through a pass until the lane has taken its count, where before it fell for
+one to three cycles whenever the sender left a ready cycle unused near the
+end of the pass. A record now reaches the adder's operand register five
+cycles after its bank read, where it took seven. The engine's RTL is
+unchanged. Both levels are being laid out again from that commit, and until
+that build ends neither level is signed off on the current RTL. The layout
+figures below, and in the table where the run column names run 06, 14 or
+earlier, come from the layouts of the RTL before it.
+
+On the RTL before commit 5805d1d the tile was signed off:
+`signoff run signoff/sae_tile.toml --record` gave `SIGNOFF PASS sae_tile`
+(27 checks passed) on its GDS, in every mode at the slow, typical and fast
+corners ([run 06](runs/06_tile_signoff.rst) for the layout,
+[run 10](runs/10_engine_eco.rst) for the last run).
 
 The engine's layout of run 14 is signed off by the sign-off command:
 `signoff run signoff/sae_engine.toml --record` gave `SIGNOFF PASS
@@ -108,10 +119,12 @@ from 133.3 to 96.1 ps ([run 22](runs/22_engine_tree_trials.rst)).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Uniform batch, from the rise of `reg_req` of the `CTRL.START` write to the last drain transfer | at most 1,800 cycles | 1,454 cycles | bench `+test=workload` | met |
+| Uniform batch, from the rise of `reg_req` of the `CTRL.START` write to the last drain transfer | at most 1,800 cycles | 1,376 cycles (1,454 before commit 5805d1d) | bench `+test=workload`, run 23 | met |
+| Updates to one bucket back to back | never stall | `upd_ready` stays high from the first ready cycle of a pass until the count is taken, checked in every bench run, with one idle cycle after the first transfer of each pass in `one_key_gap` | bench, run 23 | met |
+| Bank read to adder input | at most 5 cycles | 5 cycles (7 before commit 5805d1d) | `make latency`, run 23 | met |
 | Testbench on the RTL and netlists | every run passes | bench 17 of 17, gate simulation 24 of 24 on the final netlists | `signoff run`, run 14 | met |
-| Coverage, lines and branches | 90% | tile 97.8% and 97.5%; engine 98.7% and 98.7% | run 06; run 14 | met |
-| Mutants caught | 26 of 30, 14 of 20 control | tile 30 of 30 and 20 of 20; engine 100% and 100% | run 06; run 14 | met |
+| Coverage, lines and branches | 90% | tile 100% and 100%; engine 99.6% and 99.6% | run 23 | met |
+| Mutants caught | 26 of 30, 14 of 20 control | tile 30 of 30 and 20 of 20; engine 30 of 30 and 20 of 20 | run 23 | met |
 | Tile instances | estimate 26,000 | 25,891 synthesized, 28,906 placed cells at the end | [run 01](runs/01_trial_synthesis.rst), run 06 | E set to 40 |
 | Top instances | estimate 18,000, size check 54,000 | 39,820 synthesized | engine synthesis | over the estimate |
 | Tile shape and utilization | 1.6:1, 58% | 1.59:1, 57.3% placed, 65.8% after 3,453 hold cells; outline 7,041.3 um2 against 7,100 | [run 03](runs/03_placement.rst), run 06 | met |
@@ -163,6 +176,7 @@ ASAP7 platform is read where it lies, in `$FLOW_HOME/platforms/asap7`.
 | `make handoff` | the views for chip integration in `build/handoff/` (see the integration notes) |
 | `make handoff-trial` | the hand-off set loaded in OpenSTA on its own and compared with sign-off's slacks, GDS against LEF |
 | `signoff run signoff/sae_engine.toml --only lock,design,bench` | the testbench on the RTL |
+| `make latency` | the uniform batch on the RTL with a probe of the first record's bank read and adder operand register load, held to 5 cycles (`scripts/latency`; it read 7 on the RTL before commit 5805d1d and failed) |
 
 The project's own checks, each run by `make signoff` and each seen to fail
 on a bad input:
@@ -188,5 +202,6 @@ simulation builds off the machine while they run.
 
 The test command runs the sign-off command's lock, design, bench, coverage
 and mutant checks at both levels, the tile's flow through placement with its
-floorplan check, and the early constraint check of both levels. It prints a
+floorplan check, the early constraint check of both levels, and
+`make latency`. It prints a
 line `N passed, N failed` and fails when any step fails.
