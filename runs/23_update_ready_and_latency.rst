@@ -126,6 +126,61 @@ entry, from a 6-bit compare (commit 2c7aea7):
      - 66.096 x 105.300 um, 6,960.0 um2
      - +4.7 ps, +11.2 ps
 
+The tile of commit 2c7aea7
+--------------------------
+
+The release build laid the tile out again. At global route the repair
+took setup at SS from -62.1 ps to -11.3 ps on the estimate, the detailed
+route ended with 0 violations in 1,419 s (7,301, 843, 581, 16, 1, 1 and
+0 in its rounds), and the finish read setup +19.9 ps at SS and hold
++9.3 ps at FF, with no slew, capacitance or fanout violation. A whole
+sign-off run with ``--record`` wrote the tile's figures to
+``runs/signoff.csv``::
+
+    PASS  electrical   25 of 25 items passed, 362 s
+    PASS  slack        60 of 60 items passed, 363 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS sae_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+
+.. image:: img/sae_tile_run23.png
+   :width: 200
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 06 (RTL before the mend)
+     - This run (commit 2c7aea7)
+   * - setup slack, SS
+     - +44.6 ps
+     - +19.9 ps
+   * - hold slack, FF
+     - +4.7 ps
+     - +9.3 ps
+   * - clock insertion, SS (flow's report)
+     - 211.1 ps, skew 26.7 ps
+     - 213.1 ps, skew 27.7 ps
+   * - synthesized instances, die
+     - 25,891, 7,041.3 um2
+     - 25,747, 6,959.9 um2
+   * - cells placed, utilization at the end
+     - 28,906, 65.8%
+     - 28,863, 66.0%
+   * - power on the accumulate pass, IR drop
+     - 4.47 mW, 0.12%
+     - 4.56 mW, 0.13%
+   * - SLVT share
+     - 2.6%
+     - 2.8%
+   * - router violations, DRC, LVS
+     - 0, 0, pass
+     - 0, 0, pass
+
+Setup at SS is 24.7 ps thinner than before the mend. The five worst
+paths in the finish's report run from a FIFO slot's entry through the
+operand-stage compare, the pick and the entry read to the adder's operand
+registers.
+
 Function
 --------
 

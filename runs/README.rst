@@ -279,3 +279,12 @@ are given once the stage that measures them has run.
      - 0 gcells
      - 0 router violations
      - 6,725.8 um2 core, 4,387.8 um2 of cells
+   * - `23 <23_update_ready_and_latency.rst>`_ commit 2c7aea7
+     - sae_tile
+     - release build's tile on the mended RTL with the slot drain bits updated in place and slew repair on estimated wires: SIGNOFF PASS sae_tile, 26 passed, figures recorded
+     - +19.9
+     - 0
+     - +9.3 ps at FF
+     - 0 gcells
+     - 0 router violations
+     - 6,959.9 um2 die, 4,309.6 um2 of cells, 28,863 cells

@@ -14,7 +14,7 @@ register port, MBIST and an IEEE 1149.1 TAP.
 
 The routed engine of run 14: tiles in two columns, the SRAM banks beside
 their lanes' tiles, and the crossbar's wiring in the spine between them. The routed tile
-is pictured in [run 06](runs/06_tile_signoff.rst).
+is pictured in [run 23](runs/23_update_ready_and_latency.rst).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the scan chains in
@@ -36,12 +36,16 @@ through a pass until the lane has taken its count, where before it fell for
 one to three cycles whenever the sender left a ready cycle unused near the
 end of the pass. A record now reaches the adder's operand register five
 cycles after its bank read, where it took seven. The engine's RTL is
-unchanged. Both levels are being laid out again from that commit, and until
-that build ends neither level is signed off on the current RTL. The layout
-figures below, and in the table where the run column names run 06, 14 or
-earlier, come from the layouts of the RTL before it.
+unchanged. Both levels are being laid out again. The tile of commit
+2c7aea7 is signed off on the current RTL: `signoff run
+signoff/sae_tile.toml --record` gave `SIGNOFF PASS sae_tile` (26 checks
+passed) in every mode at the slow, typical and fast corners, with setup
++19.9 ps at SS and hold +9.3 ps at FF ([run 23](runs/23_update_ready_and_latency.rst)).
+The engine is not signed off on the current RTL until its layout ends.
+The engine's figures below, and the table's rows whose run column names
+run 14 or earlier, come from the layouts of the RTL before commit 5805d1d.
 
-On the RTL before commit 5805d1d the tile was signed off:
+On the RTL before commit 5805d1d the tile was also signed off:
 `signoff run signoff/sae_tile.toml --record` gave `SIGNOFF PASS sae_tile`
 (27 checks passed) on its GDS, in every mode at the slow, typical and fast
 corners ([run 06](runs/06_tile_signoff.rst) for the layout,
@@ -125,16 +129,16 @@ from 133.3 to 96.1 ps ([run 22](runs/22_engine_tree_trials.rst)).
 | Testbench on the RTL and netlists | every run passes | bench 17 of 17, gate simulation 24 of 24 on the final netlists | `signoff run`, run 14 | met |
 | Coverage, lines and branches | 90% | tile 100% and 100%; engine 99.6% and 99.6% | run 23 | met |
 | Mutants caught | 26 of 30, 14 of 20 control | tile 30 of 30 and 20 of 20; engine 30 of 30 and 20 of 20 | run 23 | met |
-| Tile instances | estimate 26,000 | 25,891 synthesized, 28,906 placed cells at the end | [run 01](runs/01_trial_synthesis.rst), run 06 | E set to 40 |
+| Tile instances | estimate 26,000 | 25,747 synthesized, 28,863 placed cells at the end | [run 01](runs/01_trial_synthesis.rst), run 23 | E set to 40 |
 | Top instances | estimate 18,000, size check 54,000 | 39,820 synthesized | engine synthesis | over the estimate |
-| Tile shape and utilization | 1.6:1, 58% | 1.59:1, 57.3% placed, 65.8% after 3,453 hold cells; outline 7,041.3 um2 against 7,100 | [run 03](runs/03_placement.rst), run 06 | met |
+| Tile shape and utilization | 1.6:1, 58% | 1.593:1, 57.4% placed, 66.0% after the tree and hold cells; outline 66.096 x 105.300 um, 6,959.9 um2 against 7,100 | [run 03](runs/03_placement.rst), run 23 | met |
 | Engine outline, top channels | 106,500 um2, channels at most 10 um | 225.936 x 457.380 um (103,338 um2), 8.0 um channels | floorplan check | met |
-| SLVT share | at most 35% a level | tile 2.6% (743 of 28,906 cells); engine 8.8% (4,426 of 50,027) after the ECO and its repair | `scripts/slvt_share.py`, runs 06 and 14 | met |
+| SLVT share | at most 35% a level | tile 2.8% (820 of 28,863 cells); engine 8.8% (4,426 of 50,027) after the ECO and its repair | `scripts/slvt_share.py`, runs 23 and 14 | met |
 | Scan chains | 32, within 2% | 1,525 to 1,526 flops, 34 lockup latches; all 32 chains shift on the final netlists | `scripts/chain_lengths.py`, `scripts/shift_sim`, run 14 | met |
-| Tile setup and hold, every mode, SS, TT and FF | no negative slack | +44.6 ps setup at SS, +4.7 ps hold at FF | [run 06](runs/06_tile_signoff.rst) | met |
-| Tile clock tree | inside the engine's 595 ps and 100 ps | 211.1 ps insertion, 26.7 ps skew, 38.9 ps clock-pin slew | run 06 | met |
-| Tile power and static IR drop | 0.5% share | 4.47 mW on the accumulate pass, 0.12% | run 06 | met |
-| Tile DRC, LVS, routing | clean | 0 markers, LVS passed, 0 router violations | run 06 | met |
+| Tile setup and hold, every mode, SS, TT and FF | no negative slack | +19.9 ps setup at SS, +9.3 ps hold at FF | [run 23](runs/23_update_ready_and_latency.rst) | met |
+| Tile clock tree | inside the engine's 595 ps and 100 ps | 213.1 ps insertion, 27.7 ps skew, 36.5 ps clock-pin slew at SS | run 23 | met |
+| Tile power and static IR drop | 0.5% share | 4.56 mW on the accumulate pass, 0.13% | run 23 | met |
+| Tile DRC, LVS, routing | clean | 0 markers, LVS passed, 0 router violations | run 23 | met |
 | Engine clock insertion and skew, SS | 595 ps, 100 ps over every flop and SRAM | flat: 415.8 to 505.5 ps, 89.7 ps of skew over 48,803 flops and SRAMs; sign-off's clocks check (latency, skew, port skew, clock-pin slew) passes, 38 of 38 | `scripts/flat_timing`, `signoff run`, run 14 | met |
 | Engine setup, every mode and corner | no negative slack | +16.6 ps at SS, in sign-off and in flat timing | run 14 | met |
 | Engine hold, every mode and corner | no negative slack | sign-off: +7.7 ps at FF, every mode passes; flat timing: +5.5 ps at FF (-4.9 ps in run 13, on the update inputs into u_tile_4) | run 14 | met |
