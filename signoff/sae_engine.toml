@@ -112,345 +112,345 @@ load_ff = 4
 # engine-sources compares them with the database).
 [power]
 sources.VDD = [
-  ["M9", 41.080, 22.690],
-  ["M9", 41.080, 28.690],
-  ["M9", 41.080, 34.690],
-  ["M9", 35.880, 22.690],
-  ["M9", 35.880, 28.690],
-  ["M9", 35.880, 34.690],
-  ["M9", 30.680, 22.690],
-  ["M9", 30.680, 28.690],
-  ["M9", 30.680, 34.690],
-  ["M9", 41.080, 122.690],
-  ["M9", 41.080, 128.690],
-  ["M9", 41.080, 134.690],
-  ["M9", 35.880, 122.690],
-  ["M9", 35.880, 128.690],
-  ["M9", 35.880, 134.690],
-  ["M9", 30.680, 122.690],
-  ["M9", 30.680, 128.690],
-  ["M9", 30.680, 134.690],
-  ["M9", 41.080, 222.690],
-  ["M9", 41.080, 228.690],
-  ["M9", 41.080, 234.690],
-  ["M9", 35.880, 222.690],
-  ["M9", 35.880, 228.690],
-  ["M9", 35.880, 234.690],
-  ["M9", 30.680, 222.690],
-  ["M9", 30.680, 228.690],
-  ["M9", 30.680, 234.690],
-  ["M9", 41.080, 322.690],
-  ["M9", 41.080, 328.690],
-  ["M9", 41.080, 334.690],
-  ["M9", 35.880, 322.690],
-  ["M9", 35.880, 328.690],
-  ["M9", 35.880, 334.690],
-  ["M9", 30.680, 322.690],
-  ["M9", 30.680, 328.690],
-  ["M9", 30.680, 334.690],
-  ["M9", 41.080, 422.690],
-  ["M9", 41.080, 428.690],
-  ["M9", 41.080, 434.690],
-  ["M9", 35.880, 422.690],
-  ["M9", 35.880, 428.690],
-  ["M9", 35.880, 434.690],
-  ["M9", 30.680, 422.690],
-  ["M9", 30.680, 428.690],
-  ["M9", 30.680, 434.690],
-  ["M9", 93.080, 72.690],
-  ["M9", 93.080, 78.690],
-  ["M9", 93.080, 84.690],
-  ["M9", 87.880, 72.690],
-  ["M9", 87.880, 78.690],
-  ["M9", 87.880, 84.690],
-  ["M9", 82.680, 72.690],
-  ["M9", 82.680, 78.690],
-  ["M9", 82.680, 84.690],
-  ["M9", 93.080, 172.690],
-  ["M9", 93.080, 178.690],
-  ["M9", 93.080, 184.690],
-  ["M9", 87.880, 172.690],
-  ["M9", 87.880, 178.690],
-  ["M9", 87.880, 184.690],
-  ["M9", 82.680, 172.690],
-  ["M9", 82.680, 178.690],
-  ["M9", 82.680, 184.690],
-  ["M9", 93.080, 272.690],
-  ["M9", 93.080, 278.690],
-  ["M9", 93.080, 284.690],
-  ["M9", 87.880, 272.690],
-  ["M9", 87.880, 278.690],
-  ["M9", 87.880, 284.690],
-  ["M9", 82.680, 272.690],
-  ["M9", 82.680, 278.690],
-  ["M9", 82.680, 284.690],
-  ["M9", 93.080, 372.690],
-  ["M9", 93.080, 378.690],
-  ["M9", 93.080, 384.690],
-  ["M9", 87.880, 372.690],
-  ["M9", 87.880, 378.690],
-  ["M9", 87.880, 384.690],
-  ["M9", 82.680, 372.690],
-  ["M9", 82.680, 378.690],
-  ["M9", 82.680, 384.690],
-  ["M9", 145.080, 22.690],
-  ["M9", 145.080, 28.690],
-  ["M9", 145.080, 34.690],
-  ["M9", 139.880, 22.690],
-  ["M9", 139.880, 28.690],
-  ["M9", 139.880, 34.690],
-  ["M9", 134.680, 22.690],
-  ["M9", 134.680, 28.690],
-  ["M9", 134.680, 34.690],
-  ["M9", 145.080, 122.690],
-  ["M9", 145.080, 128.690],
-  ["M9", 145.080, 134.690],
-  ["M9", 139.880, 122.690],
-  ["M9", 139.880, 128.690],
-  ["M9", 139.880, 134.690],
-  ["M9", 134.680, 122.690],
-  ["M9", 134.680, 128.690],
-  ["M9", 134.680, 134.690],
-  ["M9", 145.080, 222.690],
-  ["M9", 145.080, 228.690],
-  ["M9", 145.080, 234.690],
-  ["M9", 139.880, 222.690],
-  ["M9", 139.880, 228.690],
-  ["M9", 139.880, 234.690],
-  ["M9", 134.680, 222.690],
-  ["M9", 134.680, 228.690],
-  ["M9", 134.680, 234.690],
-  ["M9", 145.080, 322.690],
-  ["M9", 145.080, 328.690],
-  ["M9", 145.080, 334.690],
-  ["M9", 139.880, 322.690],
-  ["M9", 139.880, 328.690],
-  ["M9", 139.880, 334.690],
-  ["M9", 134.680, 322.690],
-  ["M9", 134.680, 328.690],
-  ["M9", 134.680, 334.690],
-  ["M9", 145.080, 422.690],
-  ["M9", 145.080, 428.690],
-  ["M9", 145.080, 434.690],
-  ["M9", 139.880, 422.690],
-  ["M9", 139.880, 428.690],
-  ["M9", 139.880, 434.690],
-  ["M9", 134.680, 422.690],
-  ["M9", 134.680, 428.690],
-  ["M9", 134.680, 434.690],
-  ["M9", 191.880, 72.690],
-  ["M9", 191.880, 78.690],
-  ["M9", 191.880, 84.690],
-  ["M9", 186.680, 72.690],
-  ["M9", 186.680, 78.690],
-  ["M9", 186.680, 84.690],
-  ["M9", 181.480, 72.690],
-  ["M9", 181.480, 78.690],
-  ["M9", 181.480, 84.690],
-  ["M9", 191.880, 172.690],
-  ["M9", 191.880, 178.690],
-  ["M9", 191.880, 184.690],
-  ["M9", 186.680, 172.690],
-  ["M9", 186.680, 178.690],
-  ["M9", 186.680, 184.690],
-  ["M9", 181.480, 172.690],
-  ["M9", 181.480, 178.690],
-  ["M9", 181.480, 184.690],
-  ["M9", 191.880, 272.690],
-  ["M9", 191.880, 278.690],
-  ["M9", 191.880, 284.690],
-  ["M9", 186.680, 272.690],
-  ["M9", 186.680, 278.690],
-  ["M9", 186.680, 284.690],
-  ["M9", 181.480, 272.690],
-  ["M9", 181.480, 278.690],
-  ["M9", 181.480, 284.690],
-  ["M9", 191.880, 372.690],
-  ["M9", 191.880, 378.690],
-  ["M9", 191.880, 384.690],
-  ["M9", 186.680, 372.690],
-  ["M9", 186.680, 378.690],
-  ["M9", 186.680, 384.690],
-  ["M9", 181.480, 372.690],
-  ["M9", 181.480, 378.690],
-  ["M9", 181.480, 384.690],
+  ["M9", 41.080, 21.610],
+  ["M9", 41.080, 27.610],
+  ["M9", 41.080, 33.610],
+  ["M9", 35.880, 21.610],
+  ["M9", 35.880, 27.610],
+  ["M9", 35.880, 33.610],
+  ["M9", 30.680, 21.610],
+  ["M9", 30.680, 27.610],
+  ["M9", 30.680, 33.610],
+  ["M9", 41.080, 121.610],
+  ["M9", 41.080, 127.610],
+  ["M9", 41.080, 133.610],
+  ["M9", 35.880, 121.610],
+  ["M9", 35.880, 127.610],
+  ["M9", 35.880, 133.610],
+  ["M9", 30.680, 121.610],
+  ["M9", 30.680, 127.610],
+  ["M9", 30.680, 133.610],
+  ["M9", 41.080, 221.610],
+  ["M9", 41.080, 227.610],
+  ["M9", 41.080, 233.610],
+  ["M9", 35.880, 221.610],
+  ["M9", 35.880, 227.610],
+  ["M9", 35.880, 233.610],
+  ["M9", 30.680, 221.610],
+  ["M9", 30.680, 227.610],
+  ["M9", 30.680, 233.610],
+  ["M9", 41.080, 321.610],
+  ["M9", 41.080, 327.610],
+  ["M9", 41.080, 333.610],
+  ["M9", 35.880, 321.610],
+  ["M9", 35.880, 327.610],
+  ["M9", 35.880, 333.610],
+  ["M9", 30.680, 321.610],
+  ["M9", 30.680, 327.610],
+  ["M9", 30.680, 333.610],
+  ["M9", 41.080, 421.610],
+  ["M9", 41.080, 427.610],
+  ["M9", 41.080, 433.610],
+  ["M9", 35.880, 421.610],
+  ["M9", 35.880, 427.610],
+  ["M9", 35.880, 433.610],
+  ["M9", 30.680, 421.610],
+  ["M9", 30.680, 427.610],
+  ["M9", 30.680, 433.610],
+  ["M9", 93.080, 71.610],
+  ["M9", 93.080, 77.610],
+  ["M9", 93.080, 83.610],
+  ["M9", 87.880, 71.610],
+  ["M9", 87.880, 77.610],
+  ["M9", 87.880, 83.610],
+  ["M9", 82.680, 71.610],
+  ["M9", 82.680, 77.610],
+  ["M9", 82.680, 83.610],
+  ["M9", 93.080, 171.610],
+  ["M9", 93.080, 177.610],
+  ["M9", 93.080, 183.610],
+  ["M9", 87.880, 171.610],
+  ["M9", 87.880, 177.610],
+  ["M9", 87.880, 183.610],
+  ["M9", 82.680, 171.610],
+  ["M9", 82.680, 177.610],
+  ["M9", 82.680, 183.610],
+  ["M9", 93.080, 271.610],
+  ["M9", 93.080, 277.610],
+  ["M9", 93.080, 283.610],
+  ["M9", 87.880, 271.610],
+  ["M9", 87.880, 277.610],
+  ["M9", 87.880, 283.610],
+  ["M9", 82.680, 271.610],
+  ["M9", 82.680, 277.610],
+  ["M9", 82.680, 283.610],
+  ["M9", 93.080, 371.610],
+  ["M9", 93.080, 377.610],
+  ["M9", 93.080, 383.610],
+  ["M9", 87.880, 371.610],
+  ["M9", 87.880, 377.610],
+  ["M9", 87.880, 383.610],
+  ["M9", 82.680, 371.610],
+  ["M9", 82.680, 377.610],
+  ["M9", 82.680, 383.610],
+  ["M9", 145.080, 21.610],
+  ["M9", 145.080, 27.610],
+  ["M9", 145.080, 33.610],
+  ["M9", 139.880, 21.610],
+  ["M9", 139.880, 27.610],
+  ["M9", 139.880, 33.610],
+  ["M9", 134.680, 21.610],
+  ["M9", 134.680, 27.610],
+  ["M9", 134.680, 33.610],
+  ["M9", 129.480, 21.610],
+  ["M9", 129.480, 27.610],
+  ["M9", 129.480, 33.610],
+  ["M9", 145.080, 121.610],
+  ["M9", 145.080, 127.610],
+  ["M9", 145.080, 133.610],
+  ["M9", 139.880, 121.610],
+  ["M9", 139.880, 127.610],
+  ["M9", 139.880, 133.610],
+  ["M9", 134.680, 121.610],
+  ["M9", 134.680, 127.610],
+  ["M9", 134.680, 133.610],
+  ["M9", 129.480, 121.610],
+  ["M9", 129.480, 127.610],
+  ["M9", 129.480, 133.610],
+  ["M9", 145.080, 221.610],
+  ["M9", 145.080, 227.610],
+  ["M9", 145.080, 233.610],
+  ["M9", 139.880, 221.610],
+  ["M9", 139.880, 227.610],
+  ["M9", 139.880, 233.610],
+  ["M9", 134.680, 221.610],
+  ["M9", 134.680, 227.610],
+  ["M9", 134.680, 233.610],
+  ["M9", 129.480, 221.610],
+  ["M9", 129.480, 227.610],
+  ["M9", 129.480, 233.610],
+  ["M9", 145.080, 321.610],
+  ["M9", 145.080, 327.610],
+  ["M9", 145.080, 333.610],
+  ["M9", 139.880, 321.610],
+  ["M9", 139.880, 327.610],
+  ["M9", 139.880, 333.610],
+  ["M9", 134.680, 321.610],
+  ["M9", 134.680, 327.610],
+  ["M9", 134.680, 333.610],
+  ["M9", 129.480, 321.610],
+  ["M9", 129.480, 327.610],
+  ["M9", 129.480, 333.610],
+  ["M9", 145.080, 421.610],
+  ["M9", 145.080, 427.610],
+  ["M9", 145.080, 433.610],
+  ["M9", 139.880, 421.610],
+  ["M9", 139.880, 427.610],
+  ["M9", 139.880, 433.610],
+  ["M9", 134.680, 421.610],
+  ["M9", 134.680, 427.610],
+  ["M9", 134.680, 433.610],
+  ["M9", 129.480, 421.610],
+  ["M9", 129.480, 427.610],
+  ["M9", 129.480, 433.610],
+  ["M9", 191.880, 71.610],
+  ["M9", 191.880, 77.610],
+  ["M9", 191.880, 83.610],
+  ["M9", 186.680, 71.610],
+  ["M9", 186.680, 77.610],
+  ["M9", 186.680, 83.610],
+  ["M9", 181.480, 71.610],
+  ["M9", 181.480, 77.610],
+  ["M9", 181.480, 83.610],
+  ["M9", 191.880, 171.610],
+  ["M9", 191.880, 177.610],
+  ["M9", 191.880, 183.610],
+  ["M9", 186.680, 171.610],
+  ["M9", 186.680, 177.610],
+  ["M9", 186.680, 183.610],
+  ["M9", 181.480, 171.610],
+  ["M9", 181.480, 177.610],
+  ["M9", 181.480, 183.610],
+  ["M9", 191.880, 271.610],
+  ["M9", 191.880, 277.610],
+  ["M9", 191.880, 283.610],
+  ["M9", 186.680, 271.610],
+  ["M9", 186.680, 277.610],
+  ["M9", 186.680, 283.610],
+  ["M9", 181.480, 271.610],
+  ["M9", 181.480, 277.610],
+  ["M9", 181.480, 283.610],
+  ["M9", 191.880, 371.610],
+  ["M9", 191.880, 377.610],
+  ["M9", 191.880, 383.610],
+  ["M9", 186.680, 371.610],
+  ["M9", 186.680, 377.610],
+  ["M9", 186.680, 383.610],
+  ["M9", 181.480, 371.610],
+  ["M9", 181.480, 377.610],
+  ["M9", 181.480, 383.610],
 ]
 sources.VSS = [
-  ["M9", 43.680, 72.690],
-  ["M9", 43.680, 78.690],
-  ["M9", 43.680, 84.690],
-  ["M9", 38.480, 72.690],
-  ["M9", 38.480, 78.690],
-  ["M9", 38.480, 84.690],
-  ["M9", 33.280, 72.690],
-  ["M9", 33.280, 78.690],
-  ["M9", 33.280, 84.690],
-  ["M9", 43.680, 172.690],
-  ["M9", 43.680, 178.690],
-  ["M9", 43.680, 184.690],
-  ["M9", 38.480, 172.690],
-  ["M9", 38.480, 178.690],
-  ["M9", 38.480, 184.690],
-  ["M9", 33.280, 172.690],
-  ["M9", 33.280, 178.690],
-  ["M9", 33.280, 184.690],
-  ["M9", 43.680, 272.690],
-  ["M9", 43.680, 278.690],
-  ["M9", 43.680, 284.690],
-  ["M9", 38.480, 272.690],
-  ["M9", 38.480, 278.690],
-  ["M9", 38.480, 284.690],
-  ["M9", 33.280, 272.690],
-  ["M9", 33.280, 278.690],
-  ["M9", 33.280, 284.690],
-  ["M9", 43.680, 372.690],
-  ["M9", 43.680, 378.690],
-  ["M9", 43.680, 384.690],
-  ["M9", 38.480, 372.690],
-  ["M9", 38.480, 378.690],
-  ["M9", 38.480, 384.690],
-  ["M9", 33.280, 372.690],
-  ["M9", 33.280, 378.690],
-  ["M9", 33.280, 384.690],
-  ["M9", 95.680, 22.690],
-  ["M9", 95.680, 28.690],
-  ["M9", 95.680, 34.690],
-  ["M9", 90.480, 22.690],
-  ["M9", 90.480, 28.690],
-  ["M9", 90.480, 34.690],
-  ["M9", 85.280, 22.690],
-  ["M9", 85.280, 28.690],
-  ["M9", 85.280, 34.690],
-  ["M9", 80.080, 22.690],
-  ["M9", 80.080, 28.690],
-  ["M9", 80.080, 34.690],
-  ["M9", 95.680, 122.690],
-  ["M9", 95.680, 128.690],
-  ["M9", 95.680, 134.690],
-  ["M9", 90.480, 122.690],
-  ["M9", 90.480, 128.690],
-  ["M9", 90.480, 134.690],
-  ["M9", 85.280, 122.690],
-  ["M9", 85.280, 128.690],
-  ["M9", 85.280, 134.690],
-  ["M9", 80.080, 122.690],
-  ["M9", 80.080, 128.690],
-  ["M9", 80.080, 134.690],
-  ["M9", 95.680, 222.690],
-  ["M9", 95.680, 228.690],
-  ["M9", 95.680, 234.690],
-  ["M9", 90.480, 222.690],
-  ["M9", 90.480, 228.690],
-  ["M9", 90.480, 234.690],
-  ["M9", 85.280, 222.690],
-  ["M9", 85.280, 228.690],
-  ["M9", 85.280, 234.690],
-  ["M9", 80.080, 222.690],
-  ["M9", 80.080, 228.690],
-  ["M9", 80.080, 234.690],
-  ["M9", 95.680, 322.690],
-  ["M9", 95.680, 328.690],
-  ["M9", 95.680, 334.690],
-  ["M9", 90.480, 322.690],
-  ["M9", 90.480, 328.690],
-  ["M9", 90.480, 334.690],
-  ["M9", 85.280, 322.690],
-  ["M9", 85.280, 328.690],
-  ["M9", 85.280, 334.690],
-  ["M9", 80.080, 322.690],
-  ["M9", 80.080, 328.690],
-  ["M9", 80.080, 334.690],
-  ["M9", 95.680, 422.690],
-  ["M9", 95.680, 428.690],
-  ["M9", 95.680, 434.690],
-  ["M9", 90.480, 422.690],
-  ["M9", 90.480, 428.690],
-  ["M9", 90.480, 434.690],
-  ["M9", 85.280, 422.690],
-  ["M9", 85.280, 428.690],
-  ["M9", 85.280, 434.690],
-  ["M9", 80.080, 422.690],
-  ["M9", 80.080, 428.690],
-  ["M9", 80.080, 434.690],
-  ["M9", 142.480, 72.690],
-  ["M9", 142.480, 78.690],
-  ["M9", 142.480, 84.690],
-  ["M9", 137.280, 72.690],
-  ["M9", 137.280, 78.690],
-  ["M9", 137.280, 84.690],
-  ["M9", 132.080, 72.690],
-  ["M9", 132.080, 78.690],
-  ["M9", 132.080, 84.690],
-  ["M9", 142.480, 172.690],
-  ["M9", 142.480, 178.690],
-  ["M9", 142.480, 184.690],
-  ["M9", 137.280, 172.690],
-  ["M9", 137.280, 178.690],
-  ["M9", 137.280, 184.690],
-  ["M9", 132.080, 172.690],
-  ["M9", 132.080, 178.690],
-  ["M9", 132.080, 184.690],
-  ["M9", 142.480, 272.690],
-  ["M9", 142.480, 278.690],
-  ["M9", 142.480, 284.690],
-  ["M9", 137.280, 272.690],
-  ["M9", 137.280, 278.690],
-  ["M9", 137.280, 284.690],
-  ["M9", 132.080, 272.690],
-  ["M9", 132.080, 278.690],
-  ["M9", 132.080, 284.690],
-  ["M9", 142.480, 372.690],
-  ["M9", 142.480, 378.690],
-  ["M9", 142.480, 384.690],
-  ["M9", 137.280, 372.690],
-  ["M9", 137.280, 378.690],
-  ["M9", 137.280, 384.690],
-  ["M9", 132.080, 372.690],
-  ["M9", 132.080, 378.690],
-  ["M9", 132.080, 384.690],
-  ["M9", 194.480, 22.690],
-  ["M9", 194.480, 28.690],
-  ["M9", 194.480, 34.690],
-  ["M9", 189.280, 22.690],
-  ["M9", 189.280, 28.690],
-  ["M9", 189.280, 34.690],
-  ["M9", 184.080, 22.690],
-  ["M9", 184.080, 28.690],
-  ["M9", 184.080, 34.690],
-  ["M9", 194.480, 122.690],
-  ["M9", 194.480, 128.690],
-  ["M9", 194.480, 134.690],
-  ["M9", 189.280, 122.690],
-  ["M9", 189.280, 128.690],
-  ["M9", 189.280, 134.690],
-  ["M9", 184.080, 122.690],
-  ["M9", 184.080, 128.690],
-  ["M9", 184.080, 134.690],
-  ["M9", 194.480, 222.690],
-  ["M9", 194.480, 228.690],
-  ["M9", 194.480, 234.690],
-  ["M9", 189.280, 222.690],
-  ["M9", 189.280, 228.690],
-  ["M9", 189.280, 234.690],
-  ["M9", 184.080, 222.690],
-  ["M9", 184.080, 228.690],
-  ["M9", 184.080, 234.690],
-  ["M9", 194.480, 322.690],
-  ["M9", 194.480, 328.690],
-  ["M9", 194.480, 334.690],
-  ["M9", 189.280, 322.690],
-  ["M9", 189.280, 328.690],
-  ["M9", 189.280, 334.690],
-  ["M9", 184.080, 322.690],
-  ["M9", 184.080, 328.690],
-  ["M9", 184.080, 334.690],
-  ["M9", 194.480, 422.690],
-  ["M9", 194.480, 428.690],
-  ["M9", 194.480, 434.690],
-  ["M9", 189.280, 422.690],
-  ["M9", 189.280, 428.690],
-  ["M9", 189.280, 434.690],
-  ["M9", 184.080, 422.690],
-  ["M9", 184.080, 428.690],
-  ["M9", 184.080, 434.690],
+  ["M9", 43.680, 71.610],
+  ["M9", 43.680, 77.610],
+  ["M9", 43.680, 83.610],
+  ["M9", 38.480, 71.610],
+  ["M9", 38.480, 77.610],
+  ["M9", 38.480, 83.610],
+  ["M9", 33.280, 71.610],
+  ["M9", 33.280, 77.610],
+  ["M9", 33.280, 83.610],
+  ["M9", 43.680, 171.610],
+  ["M9", 43.680, 177.610],
+  ["M9", 43.680, 183.610],
+  ["M9", 38.480, 171.610],
+  ["M9", 38.480, 177.610],
+  ["M9", 38.480, 183.610],
+  ["M9", 33.280, 171.610],
+  ["M9", 33.280, 177.610],
+  ["M9", 33.280, 183.610],
+  ["M9", 43.680, 271.610],
+  ["M9", 43.680, 277.610],
+  ["M9", 43.680, 283.610],
+  ["M9", 38.480, 271.610],
+  ["M9", 38.480, 277.610],
+  ["M9", 38.480, 283.610],
+  ["M9", 33.280, 271.610],
+  ["M9", 33.280, 277.610],
+  ["M9", 33.280, 283.610],
+  ["M9", 43.680, 371.610],
+  ["M9", 43.680, 377.610],
+  ["M9", 43.680, 383.610],
+  ["M9", 38.480, 371.610],
+  ["M9", 38.480, 377.610],
+  ["M9", 38.480, 383.610],
+  ["M9", 33.280, 371.610],
+  ["M9", 33.280, 377.610],
+  ["M9", 33.280, 383.610],
+  ["M9", 90.480, 21.610],
+  ["M9", 90.480, 27.610],
+  ["M9", 90.480, 33.610],
+  ["M9", 85.280, 21.610],
+  ["M9", 85.280, 27.610],
+  ["M9", 85.280, 33.610],
+  ["M9", 80.080, 21.610],
+  ["M9", 80.080, 27.610],
+  ["M9", 80.080, 33.610],
+  ["M9", 90.480, 121.610],
+  ["M9", 90.480, 127.610],
+  ["M9", 90.480, 133.610],
+  ["M9", 85.280, 121.610],
+  ["M9", 85.280, 127.610],
+  ["M9", 85.280, 133.610],
+  ["M9", 80.080, 121.610],
+  ["M9", 80.080, 127.610],
+  ["M9", 80.080, 133.610],
+  ["M9", 90.480, 221.610],
+  ["M9", 90.480, 227.610],
+  ["M9", 90.480, 233.610],
+  ["M9", 85.280, 221.610],
+  ["M9", 85.280, 227.610],
+  ["M9", 85.280, 233.610],
+  ["M9", 80.080, 221.610],
+  ["M9", 80.080, 227.610],
+  ["M9", 80.080, 233.610],
+  ["M9", 90.480, 321.610],
+  ["M9", 90.480, 327.610],
+  ["M9", 90.480, 333.610],
+  ["M9", 85.280, 321.610],
+  ["M9", 85.280, 327.610],
+  ["M9", 85.280, 333.610],
+  ["M9", 80.080, 321.610],
+  ["M9", 80.080, 327.610],
+  ["M9", 80.080, 333.610],
+  ["M9", 90.480, 421.610],
+  ["M9", 90.480, 427.610],
+  ["M9", 90.480, 433.610],
+  ["M9", 85.280, 421.610],
+  ["M9", 85.280, 427.610],
+  ["M9", 85.280, 433.610],
+  ["M9", 80.080, 421.610],
+  ["M9", 80.080, 427.610],
+  ["M9", 80.080, 433.610],
+  ["M9", 142.480, 71.610],
+  ["M9", 142.480, 77.610],
+  ["M9", 142.480, 83.610],
+  ["M9", 137.280, 71.610],
+  ["M9", 137.280, 77.610],
+  ["M9", 137.280, 83.610],
+  ["M9", 132.080, 71.610],
+  ["M9", 132.080, 77.610],
+  ["M9", 132.080, 83.610],
+  ["M9", 142.480, 171.610],
+  ["M9", 142.480, 177.610],
+  ["M9", 142.480, 183.610],
+  ["M9", 137.280, 171.610],
+  ["M9", 137.280, 177.610],
+  ["M9", 137.280, 183.610],
+  ["M9", 132.080, 171.610],
+  ["M9", 132.080, 177.610],
+  ["M9", 132.080, 183.610],
+  ["M9", 142.480, 271.610],
+  ["M9", 142.480, 277.610],
+  ["M9", 142.480, 283.610],
+  ["M9", 137.280, 271.610],
+  ["M9", 137.280, 277.610],
+  ["M9", 137.280, 283.610],
+  ["M9", 132.080, 271.610],
+  ["M9", 132.080, 277.610],
+  ["M9", 132.080, 283.610],
+  ["M9", 142.480, 371.610],
+  ["M9", 142.480, 377.610],
+  ["M9", 142.480, 383.610],
+  ["M9", 137.280, 371.610],
+  ["M9", 137.280, 377.610],
+  ["M9", 137.280, 383.610],
+  ["M9", 132.080, 371.610],
+  ["M9", 132.080, 377.610],
+  ["M9", 132.080, 383.610],
+  ["M9", 194.480, 21.610],
+  ["M9", 194.480, 27.610],
+  ["M9", 194.480, 33.610],
+  ["M9", 189.280, 21.610],
+  ["M9", 189.280, 27.610],
+  ["M9", 189.280, 33.610],
+  ["M9", 184.080, 21.610],
+  ["M9", 184.080, 27.610],
+  ["M9", 184.080, 33.610],
+  ["M9", 194.480, 121.610],
+  ["M9", 194.480, 127.610],
+  ["M9", 194.480, 133.610],
+  ["M9", 189.280, 121.610],
+  ["M9", 189.280, 127.610],
+  ["M9", 189.280, 133.610],
+  ["M9", 184.080, 121.610],
+  ["M9", 184.080, 127.610],
+  ["M9", 184.080, 133.610],
+  ["M9", 194.480, 221.610],
+  ["M9", 194.480, 227.610],
+  ["M9", 194.480, 233.610],
+  ["M9", 189.280, 221.610],
+  ["M9", 189.280, 227.610],
+  ["M9", 189.280, 233.610],
+  ["M9", 184.080, 221.610],
+  ["M9", 184.080, 227.610],
+  ["M9", 184.080, 233.610],
+  ["M9", 194.480, 321.610],
+  ["M9", 194.480, 327.610],
+  ["M9", 194.480, 333.610],
+  ["M9", 189.280, 321.610],
+  ["M9", 189.280, 327.610],
+  ["M9", 189.280, 333.610],
+  ["M9", 184.080, 321.610],
+  ["M9", 184.080, 327.610],
+  ["M9", 184.080, 333.610],
+  ["M9", 194.480, 421.610],
+  ["M9", 194.480, 427.610],
+  ["M9", 194.480, 433.610],
+  ["M9", 189.280, 421.610],
+  ["M9", 189.280, 427.610],
+  ["M9", 189.280, 433.610],
+  ["M9", 184.080, 421.610],
+  ["M9", 184.080, 427.610],
+  ["M9", 184.080, 433.610],
 ]
