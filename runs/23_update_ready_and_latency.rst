@@ -176,6 +176,13 @@ sign-off run with ``--record`` wrote the tile's figures to
      - 0, 0, pass
      - 0, 0, pass
 
+After the figures were committed, the release build's own sign-off run
+with the release bars passed too (``signoff run signoff/sae_tile.toml -j 8
+--release``)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sae_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
 Setup at SS is 24.7 ps thinner than before the mend. The five worst
 paths in the finish's report run from a FIFO slot's entry through the
 operand-stage compare, the pick and the entry read to the adder's operand

@@ -101,13 +101,15 @@ at SS after the flavour swaps. Its repair route, which routed only the
 nets that the repair touched, stopped three times on a pin without an
 access point (DRT-1231), each time on another untouched net, and now
 starts with every wire taken off and the guides kept, as the ECO's route
-does. That build was lost with its machine, and the release build runs
-again from an empty `build/` on commit 8ebd213. On this machine it reached
-the repair's route in 4.2 hours (tile route 1,887 s, engine main route
-5,677 s, the ECO's route 4,644 s), and the tile passes again with the
-release bars. Until it ends, the
-engine's figures below come from the runs named in the table, and the
-release commit will be the one that the build ends on.
+does. That build was lost with its machine. A second, from an empty
+`build/` on commit 8ebd213, reached the repair's route in 4.2 hours on
+this machine (tile route 1,887 s, engine main route 5,677 s, the ECO's
+route 4,644 s) and was lost with its machine too. The release build now
+runs from an empty `build/` on commit 2c7aea7, the mended RTL: its tile
+passes with the release bars (`SIGNOFF PASS sae_tile`, 27 passed, record
+17 of 17), and the engine is being built. Until it ends, the engine's
+figures below come from the runs named in the table, and the release
+commit will be the one that the build ends on.
 
 The engine's placement and clock-tree stages do not repeat exactly at 8
 threads: two runs from one database differ in the orientation of one to
@@ -132,7 +134,7 @@ from 133.3 to 96.1 ps ([run 22](runs/22_engine_tree_trials.rst)).
 | Tile instances | estimate 26,000 | 25,747 synthesized, 28,863 placed cells at the end | [run 01](runs/01_trial_synthesis.rst), run 23 | E set to 40 |
 | Top instances | estimate 18,000, size check 54,000 | 39,820 synthesized | engine synthesis | over the estimate |
 | Tile shape and utilization | 1.6:1, 58% | 1.593:1, 57.4% placed, 66.0% after the tree and hold cells; outline 66.096 x 105.300 um, 6,959.9 um2 against 7,100 | [run 03](runs/03_placement.rst), run 23 | met |
-| Engine outline, top channels | 106,500 um2, channels at most 10 um | 225.936 x 457.380 um (103,338 um2), 8.0 um channels | floorplan check | met |
+| Engine outline, top channels | 106,500 um2, channels at most 10 um | 225.072 x 455.220 um (102,457 um2), channels at most 9.0 um | floorplan check on the release build's placement (commit 2c7aea7) | met |
 | SLVT share | at most 35% a level | tile 2.8% (820 of 28,863 cells); engine 8.8% (4,426 of 50,027) after the ECO and its repair | `scripts/slvt_share.py`, runs 23 and 14 | met |
 | Scan chains | 32, within 2% | 1,525 to 1,526 flops, 34 lockup latches; all 32 chains shift on the final netlists | `scripts/chain_lengths.py`, `scripts/shift_sim`, run 14 | met |
 | Tile setup and hold, every mode, SS, TT and FF | no negative slack | +19.9 ps setup at SS, +9.3 ps hold at FF | [run 23](runs/23_update_ready_and_latency.rst) | met |
