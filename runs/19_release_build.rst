@@ -391,3 +391,24 @@ its tenth and last round at 10:45, with 2,687 markers after its third. The part
 ends there, at the end of the working session, and the next part starts
 with that route again. The engine's sign-off, its own checks and the
 hand-off follow it.
+
+Sixth part, on the mended RTL
+-----------------------------
+
+The fifth part's folder was lost with its machine. Before the build was
+started again, the tile's RTL changed for Requirement 2 (run 23), so the
+release build now starts from an empty ``build/`` on commit 2c7aea7. Two
+earlier starts on the mended RTL were stopped once their tile had shown a
+fault: commit 5805d1d at the tile's route (setup -7.2 ps at SS at global
+route after the repair), and commit 028b20d after the tile's sign-off
+(94 slew pins and a die over the outline), both recorded in run 23.
+
+The start on commit 2c7aea7 at 20:41 ran the tile to its finish in
+37 minutes, its route in 1,419 s at 14 threads. Make's own sign-off of
+the tile was stopped for a run with ``--record``, since the tile's figures
+had moved (runs/signoff.csv, commit 84059e2), and the run with the release
+bars then passed: ``SIGNOFF PASS sae_tile``, 27 passed, record 17 of 17.
+Make's ``engine-sources`` check failed, since the smaller tile moved the
+engine's bump straps, and the engine configuration's feed points were
+written again from the build's grid (commit 3ef16a7); the check runs again
+at the end of the build. The engine's main route started at 21:38.
