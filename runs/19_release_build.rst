@@ -404,7 +404,7 @@ route after the repair), and commit 028b20d after the tile's sign-off
 (94 slew pins and a die over the outline), both recorded in run 23.
 
 The start on commit 2c7aea7 at 20:41 ran the tile to its finish in
-37 minutes, its route in 1,419 s at 14 threads. Make's own sign-off of
+about 35 minutes, its route in 1,419 s at 14 threads. Make's own sign-off of
 the tile was stopped for a run with ``--record``, since the tile's figures
 had moved (runs/signoff.csv, commit 84059e2), and the run with the release
 bars then passed: ``SIGNOFF PASS sae_tile``, 27 passed, record 17 of 17.
