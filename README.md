@@ -42,6 +42,10 @@ signoff/sae_tile.toml --record` gave `SIGNOFF PASS sae_tile` (26 checks
 passed) in every mode at the slow, typical and fast corners, with setup
 +19.9 ps at SS and hold +9.3 ps at FF ([run 23](runs/23_update_ready_and_latency.rst)).
 The engine is not signed off on the current RTL until its layout ends.
+The review of the change left one finding open, which the design before
+it had as well: `upd_ready` and `drn_valid` are cleared one cycle
+after the tile's reset register falls, so a transfer can complete in the
+first cycle of a lane's reset and be dropped (R21 in the design review).
 The engine's figures below, and the table's rows whose run column names
 run 14 or earlier, come from the layouts of the RTL before commit 5805d1d.
 
