@@ -55,7 +55,7 @@ lock,design,bench``) on the RTL of the commit that the README names.
        of the drain output register and its two-entry buffer (see R14).
      - ``+test=random`` and ``+test=drain`` (ready stalls),
        ``batch_cycles`` in ``+test=workload``
-     - passed (1,454 cycles)
+     - passed (1,376 cycles)
    * - R4
      - medium
      - Sums of three or more records depend on the order of addition, so

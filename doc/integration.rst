@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The chip carries 24 copies of ``sae_engine``. Each copy is a hard macro of
-225.936 x 457.380 um that holds its own eight ``sae_tile`` copies and 16
+225.072 x 455.220 um that holds its own eight ``sae_tile`` copies and 16
 SRAM banks. You place it as a block, connect its supplies from the bump
 array and balance its ``clk`` pin with the other engines' pins.
 
@@ -10,11 +10,13 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views of both levels into
-``build/handoff/``, with a ``MANIFEST.sha256`` of every file. The tile's
-views come from its signed-off layout. The engine's come from run 14's
-routed layout, on which the sign-off command passes. That layout was built
-stage by stage rather than by one rebuild, and flat timing's clock-slew
-miss on it is open, so the engine is not signed off as a whole. The README lists what is open.
+``build/handoff/``, with a ``MANIFEST.sha256`` of every file. The views
+of the current RTL come from the release build, whose tile is signed off
+and whose engine is still being built. The figures below are of run 14's
+engine, on the RTL before the tile's change for Requirement 2, which was
+225.936 x 457.380 um. That layout was built stage by stage rather than by
+one rebuild, and flat timing's clock-slew miss on it is open, so the
+engine is not signed off as a whole. The README lists what is open.
 
 .. list-table::
    :header-rows: 1
