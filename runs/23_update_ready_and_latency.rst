@@ -188,6 +188,12 @@ paths in the finish's report run from a FIFO slot's entry through the
 operand-stage compare, the pick and the entry read to the adder's operand
 registers.
 
+The tile's own tree keeps the slew that flat timing counts against it.
+Read with OpenSTA on the extracted tile at SS in the functional mode, 10
+of the 603 inputs of its clock buffers and gates are over 60 ps, worst
+75.8 ps at ``clkbuf_leaf_12_clk/A`` on the clock gates' branch (75.4 ps
+in run 15), so the tile's part of flat timing's miss stands as before.
+
 Function
 --------
 
