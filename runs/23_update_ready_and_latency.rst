@@ -188,6 +188,13 @@ paths in the finish's report run from a FIFO slot's entry through the
 operand-stage compare, the pick and the entry read to the adder's operand
 registers.
 
+The paths that the mends put behind the tile's inputs meet their budgets
+with room, read with OpenSTA on the extracted tile at SS in the functional
+mode: ``upd_valid`` to the lane's ready flop +368.4 ps behind the 650 ps
+input delay, and ``xbar_key`` through the split to the one-hot entry
+register +302.0 ps behind 500 ps. At the engine they are judged when its
+layout ends.
+
 The tile's own tree keeps the slew that flat timing counts against it.
 Read with OpenSTA on the extracted tile at SS in the functional mode, 10
 of the 603 inputs of its clock buffers and gates are over 60 ps, worst
