@@ -363,9 +363,10 @@ that domain.
      - 4 ``clk`` cycles
      - Ends the batch and MBIST and clears the ``clk`` domain: the lanes
        with their scratchpads, sequencer, register file, MBIST results. It
-       takes effect in the tiles three ``clk`` cycles after it is asserted,
-       and the update and drain links are idle from then until a new
-       ``START``. Bank contents are kept.
+       clears the lanes at the third ``clk`` edge after it is asserted. A
+       transfer on an update or drain link can still complete at the second
+       edge, and none completes from the third edge until a new ``START``.
+       Bank contents are kept.
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
      - Clears the register port's ``cfg_clk`` side. A transfer that it cuts

@@ -273,7 +273,10 @@ drain link's output flops. ``upd_valid`` reaches the ``upd_ready`` flop
 through two gates, since the compare with the lane's count is prepared in
 flops. The crossbar key is split into range and entry ahead of the tile's
 input register. The tile receives a synchronous reset ``rst_n`` from the
-engine's synchronizer and registers it once more.
+engine's synchronizer and registers it once more for the lanes. The
+``upd_ready`` and ``drn_valid`` flops are also cleared from the ``rst_n``
+input itself, a cycle ahead of the rest of the lane, so that neither link
+completes a transfer at the edge that clears the lane.
 
 .. list-table::
    :header-rows: 1

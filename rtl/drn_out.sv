@@ -5,6 +5,7 @@ module drn_out
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               link_rst_n,
   input  logic               push,
   input  logic [VALUE_W-1:0] push_data,
   output logic               room,
@@ -56,8 +57,10 @@ module drn_out
     end
   end
 
+  // Clear valid from the tile's reset input, a cycle ahead of the lane's
+  // own reset, so that no sum leaves at the edge that clears the lane.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !link_rst_n) begin
       out_valid_q <= 1'b0;
     end else if (advance) begin
       out_valid_q <= fill_q != 2'd0;

@@ -5,6 +5,7 @@ module sae_lane
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                link_rst_n,
   input  logic                scan_en,
   input  logic [1:0]          command,
   input  logic [RANGE_W-1:0]  command_range,
@@ -122,6 +123,7 @@ module sae_lane
   upd_in u_upd_in (
     .clk       (clk),
     .rst_n     (rst_n),
+    .link_rst_n(link_rst_n),
     .pass_start(pass_start),
     .pass_open (pass_open),
     .count     (count_q),
@@ -225,15 +227,16 @@ module sae_lane
 
   // Drive the drain link
   drn_out u_drn_out (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .push     (push),
-    .push_data(push_data),
-    .room     (room),
-    .empty    (out_empty),
-    .drn_ready(drn_ready),
-    .drn_valid(drn_valid),
-    .drn_data (drn_data)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .link_rst_n(link_rst_n),
+    .push      (push),
+    .push_data (push_data),
+    .room      (room),
+    .empty     (out_empty),
+    .drn_ready (drn_ready),
+    .drn_valid (drn_valid),
+    .drn_data  (drn_data)
   );
 
 endmodule

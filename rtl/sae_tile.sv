@@ -128,6 +128,7 @@ module sae_tile
     sae_lane u_lane (
       .clk             (clk),
       .rst_n           (reset_n_q),
+      .link_rst_n      (rst_n),
       .scan_en         (scan_en),
       .command         (seq_cmd_q),
       .command_range   (seq_range_q),

@@ -5,6 +5,7 @@ module upd_in
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               link_rst_n,
   input  logic               pass_start,
   input  logic               pass_open,
   input  logic [COUNT_W-1:0] count,
@@ -71,8 +72,10 @@ module upd_in
   assign port_transfer = port_valid && ready_q;
   assign ready_next = pass_open && !pass_start && (port_transfer ? below_count_after : below_count);
 
+  // Clear ready from the tile's reset input, a cycle ahead of the lane's
+  // own reset, so that no update is taken at the edge that clears the lane.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !link_rst_n) begin
       ready_q <= 1'b0;
     end else begin
       ready_q <= ready_next;
