@@ -53,11 +53,95 @@ define_pdn_grid -name srams -macro -cells $sram_master -voltage_domains CORE \
 add_pdn_connect -grid srams -layers {M4 M5}
 pdngen
 
+# Thin the M2-to-M5 stacks over the crossbar. Each stack's M3 and M4 pads
+# cut a spine track, and the crossbar's records cross the strip's middle
+# third between the two central tile rows, where every earlier route left
+# its markers. Every second strap of each net keeps its stacks there, so a
+# rail is fed every 2.7 um, and the middle's drop of 0.6% leaves room.
+set dbu [$block getDbUnitsPerMicron]
+set sram_right_edges {}
+set sram_left_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    set box [$inst getBBox]
+    lappend sram_right_edges [$box xMax]
+    lappend sram_left_edges [$box xMin]
+  }
+}
+set strip_left [expr {[tcl::mathfunc::min {*}$sram_right_edges] + round($macro_halo * $dbu)}]
+set strip_right [expr {[tcl::mathfunc::max {*}$sram_left_edges] - round($macro_halo * $dbu)}]
+set third [expr {($strip_right - $strip_left) / 3}]
+set thin_x1 [expr {$strip_left + $third}]
+set thin_x2 [expr {$strip_right - $third}]
+set tile_rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_master} {
+    lappend tile_rows [[$inst getBBox] yMin]
+    set tile_height [[$inst getMaster] getHeight]
+  }
+}
+set tile_rows [lsort -integer -unique $tile_rows]
+set thin_y1 [lindex $tile_rows 1]
+set thin_y2 [expr {[lindex $tile_rows 2] + $tile_height}]
+
+set thinned {}
+foreach name {VDD VSS} {
+  set stacks {}
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] ni {M2 M3 M4}} {
+          continue
+        }
+      } elseif {[[$sbox getTechLayer] getName] ni {M3 M4}} {
+        continue
+      }
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      if {$x < $thin_x1 || $x > $thin_x2 || $y < $thin_y1 || $y > $thin_y2} {
+        continue
+      }
+      dict lappend stacks $x $sbox
+    }
+  }
+  if {[dict size $stacks] == 0} {
+    error "pdn: no $name stacks over the crossbar"
+  }
+
+  # drop the stacks under every second strap, counted from the left; a
+  # strap's shapes lie within a few nm of its centre line
+  set removed 0
+  set rank 0
+  set last_x {}
+  foreach x [lsort -integer [dict keys $stacks]] {
+    if {$last_x ne {} && $x - $last_x > round(0.5 * $dbu)} {
+      incr rank
+    }
+    set last_x $x
+    if {$rank % 2 == 1} {
+      foreach sbox [dict get $stacks $x] {
+        odb::dbSBox_destroy $sbox
+        incr removed
+      }
+    }
+  }
+  incr rank
+  lappend thinned [format "%-6s %d of %d straps thinned, %d shapes removed" $name [expr {$rank / 2}] $rank $removed]
+  puts "pdn: [lindex $thinned end]"
+}
+
 check_supplies
 write_db $out_dir/3_pdn.odb
 
 # report the pins and the bumps
-set lines {}
+set lines [list [format "thinned stacks in %.3f %.3f %.3f %.3f" \
+  [expr {double($thin_x1) / $dbu}] [expr {double($thin_y1) / $dbu}] \
+  [expr {double($thin_x2) / $dbu}] [expr {double($thin_y2) / $dbu}]]]
+lappend lines {*}$thinned
 foreach name {VDD VSS} {
   set shapes 0
   foreach bterm [[$block findNet $name] getBTerms] {
