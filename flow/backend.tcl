@@ -62,8 +62,11 @@ set tile_pin_hold_margin 20
 # setup slack in ps that one delay cell at a tile input takes at the slow
 # corner, with room for the wire to it
 set hold_cell_setup_cost 50
-# slew in ps that the repair step works to, 30 ps under the kit's limit
-set eco_repair_slew_target 290
+# Slew in ps that the repair step works to, 60 ps under the kit's limit as
+# the ECO's, since the repair's route also lays every net again. A channel
+# net that the ECO's wires held under 290 ps read 343 ps after the repair's
+# route of the release build, on 37% more capacitance at the same length.
+set eco_repair_slew_target 260
 # Hold margin in ps of the scan modes' flavour swaps on the final wires,
 # kept small because a swap there slows functional paths that no session
 # of that step times
