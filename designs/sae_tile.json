@@ -61,7 +61,8 @@
    "+test=special +seed=3",
    "+test=drain +seed=4",
    "+test=reset_alone +seed=5",
-   "+test=reset_all +seed=6"
+   "+test=reset_all +seed=6",
+   "+test=reset_links +seed=8"
   ],
   "timescale": "1ns/1ps"
  },

@@ -257,6 +257,7 @@ module sae_tb;
   int upd_stall_percent;
   bit upd_junk;
   bit upd_gap;
+  bit upd_steady;
   bit links_on;
   bit fabric_restart;
   longint scatter_transfers;
@@ -290,8 +291,21 @@ module sae_tb;
         first_taken = send_item[lane] == 1;
       end
 
-      // hold a waiting update, else offer the next one
-      if (!rst_n || !links_on || fabric_restart) begin
+      // Hold a waiting update, else offer the next one. A steady sender keeps upd_valid high through
+      // rst_n and between batches, with junk while it has no update, and offers afresh every cycle,
+      // since the key and value are sampled only at a transfer.
+      if (upd_steady && links_on) begin
+        settle(lane);
+        upd_valid[lane] <= 1'b1;
+        if (send_batch[lane] < batch_slots.size()) begin
+          word = case_mem[batch_slots[send_batch[lane]]*CASE_WORDS+UPDATE_BASE+lane*MAX_COUNT+send_item[lane]];
+          upd_key[KEY_W*lane+:KEY_W] <= word[44:32];
+          upd_value[VALUE_W*lane+:VALUE_W] <= word[31:0];
+        end else begin
+          upd_key[KEY_W*lane+:KEY_W] <= KEY_W'(next_random());
+          upd_value[VALUE_W*lane+:VALUE_W] <= next_random();
+        end
+      end else if (!rst_n || !links_on || fabric_restart) begin
         upd_valid[lane] <= 1'b0;
       end else if (!upd_valid[lane] || upd_ready[lane]) begin
         settle(lane);
@@ -517,6 +531,72 @@ module sae_tb;
     reset_quiet <= !rst_n ? 8 : (reset_quiet > 0 ? reset_quiet - 1 : 0);
   end
 
+  // Links under rst_n: a transfer may complete at the second clk edge after rst_n falls, and none from the
+  // edge that clears the lanes, where the tiles' reset register has been low a cycle, until a new START
+
+  // The bench does not look inside the engine, so it follows the tiles' reset register itself: the
+  // engine's synchronizer, asserted at once, then the spine's stage and the tile's own register.
+  logic reset_meta_q;
+  logic reset_sync_q;
+  logic reset_spine_q;
+  logic reset_tile_q;
+  bit links_closed = 1'b0;
+  int reset_edge = 0;
+  int reset_edge_updates;
+  int reset_edge_sums;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_meta_q <= 1'b0;
+      reset_sync_q <= 1'b0;
+    end else begin
+      reset_meta_q <= 1'b1;
+      reset_sync_q <= reset_meta_q;
+    end
+  end
+
+  always @(posedge clk) begin
+    reset_spine_q <= reset_sync_q;
+    reset_tile_q <= reset_spine_q;
+  end
+
+  always @(negedge rst_n) begin
+    reset_edge = 0;
+    reset_edge_updates = 0;
+    reset_edge_sums = 0;
+  end
+
+  // Reopen the links at the first edge that sees a START request on the register port. The engine
+  // takes it a few cycles later, so the check may end early but never late.
+  always @(posedge clk) begin
+    logic [LANES-1:0] updates;
+    logic [LANES-1:0] sums;
+    reset_edge++;
+    if (reset_tile_q === 1'b0) begin
+      links_closed = 1'b1;
+    end else if (reg_req === 1'b1 && reg_write === 1'b1 && reg_addr === ADDR_CTRL && reg_wdata[0] === 1'b1) begin
+      links_closed = 1'b0;
+    end
+
+    // transfers this edge takes, from the values just before it
+    for (int lane = 0; lane < LANES; lane++) begin
+      updates[lane] = upd_valid[lane] === 1'b1 && upd_ready[lane] === 1'b1;
+      sums[lane] = drn_valid[lane] === 1'b1 && drn_ready[lane] === 1'b1;
+    end
+    if (reset_edge <= 2) begin
+      reset_edge_updates += $countones(updates);
+      reset_edge_sums += $countones(sums);
+    end
+    if (links_closed && updates != '0) begin
+      report_error($sformatf("update link transfer on lanes %04x at clk edge %0d after rst_n fell, before a new START",
+                             updates, reset_edge));
+    end
+    if (links_closed && sums != '0) begin
+      report_error($sformatf("drain link transfer on lanes %04x at clk edge %0d after rst_n fell, before a new START",
+                             sums, reset_edge));
+    end
+  end
+
   // hand a batch to the fabric and the checker
   task automatic hand_batch(int slot);
     batch_slots.push_back(slot);
@@ -734,10 +814,10 @@ module sae_tb;
     trst_n = 1'b1;
   endtask
 
-  // assert rst_n just after a clk edge, check the links go idle, and forget the batch
-  task automatic reset_clk_domain();
+  // assert rst_n a little after a clk edge, check the links go idle, and forget the batch
+  task automatic reset_clk_domain(real delay = 0.3);
     @(posedge clk);
-    #0.3;
+    #(delay);
     fork
       pulse_rst();
       begin
@@ -1405,6 +1485,64 @@ module sae_tb;
     end
   endtask
 
+  // rst_n at a random point of the count, scatter and accumulate passes, with upd_valid and drn_ready
+  // held high, each time followed by a full batch
+  task automatic test_reset_links();
+    string passes [3];
+    string units [3];
+    int cut;
+    int target;
+    int position;
+    real delay;
+    load_case(0, "workload");
+    upd_stall_percent = 0;
+    drn_stall_percent = 0;
+    upd_steady = 1'b1;
+    passes = '{"count", "scatter", "accumulate"};
+    units = '{"update", "update", "sum"};
+
+    for (int round = 0; round < 3; round++) begin
+      cut = batch_slots.size();
+      write_counts(0);
+      hand_batch(0);
+      say($sformatf("START of case workload, cut by rst_n in the %s pass", passes[round]));
+      write_start();
+
+      // lane 0's progress picks the cycle
+      if (round < 2) begin
+        target = pick(8, lane_count(0, 0) - 8);
+        while (send_batch[0] == cut && (send_pass[0] < round || (send_pass[0] == round && send_item[0] < target))) begin
+          @(posedge clk);
+        end
+        if (send_batch[0] != cut || send_pass[0] != round) begin
+          fail_now($sformatf("lane 0 left the %s pass before update %0d", passes[round], target));
+        end
+        position = send_item[0];
+      end else begin
+        target = pick(0, RANGES - 1) * SCRATCH_ENTRIES + pick(2, SCRATCH_ENTRIES - 8);
+        while (check_batch[0] == cut && check_index[0] < target) begin
+          @(posedge clk);
+        end
+        if (check_batch[0] != cut) begin
+          fail_now($sformatf("lane 0 ended its drain before sum %0d", target));
+        end
+        position = check_index[0];
+      end
+
+      delay = period_ns * real'(pick(4, 96)) / 100.0;
+      say($sformatf("rst_n %0.3f ns after a clk edge, lane 0 at %s %0d of the %s pass",
+                    delay, units[round], position, passes[round]));
+      reset_clk_domain(delay);
+      idle_check = 1'b0;
+      say($sformatf("%0d update and %0d drain transfers at the first two clk edges after rst_n fell",
+                    reset_edge_updates, reset_edge_sums));
+
+      // the engine works again after the minimum reset
+      run_batch(0, 20000);
+    end
+    upd_steady = 1'b0;
+  endtask
+
   // TAP instructions and data registers
   task automatic test_tap();
     logic [SNAPSHOT_BITS-1:0] pattern;
@@ -1774,6 +1912,7 @@ module sae_tb;
     drn_stall_percent = 0;
     upd_junk = 1'b0;
     upd_gap = 1'b0;
+    upd_steady = 1'b0;
     ready_stall_cycles = 0;
     drain_hold = 1'b0;
     drain_lane_hold = '0;
@@ -1815,6 +1954,8 @@ module sae_tb;
       test_reset_alone();
     end else if (test_name == "reset_all") begin
       test_reset_all();
+    end else if (test_name == "reset_links") begin
+      test_reset_links();
     end else if (test_name == "tap") begin
       test_tap();
     end else if (test_name == "mbist") begin
