@@ -27,7 +27,7 @@ $(TILE)/5_cts.odb: private override THREADS = 10
 # The tile's route gives the same database at 14 threads as at 8, in 2,757 s
 # against 4,437 s (run 19), so it takes 14.
 $(TILE)/6_route.odb: private override THREADS = 14
-$(TILE)/6_final.gds: private override THREADS = 8
+$(TILE)/6_route.spef $(TILE)/6_swapped.odb $(TILE)/6_final.gds: private override THREADS = 8
 $(ENGINE)/2_floorplan.odb $(ENGINE)/3_pdn.odb $(ENGINE)/4_1_gpl.odb $(ENGINE)/4_2_stitch.odb: private override THREADS = 8
 # The engine's legalization and clock-tree stages repeat only at one thread:
 # at 2 and 8 threads two runs from one database differ in the orientation
@@ -129,7 +129,15 @@ $(TILE)/5_cts.odb: $(TILE)/4_place.odb flow/cts.tcl $(BACKEND) $(TILE_SDC)
 $(TILE)/6_route.odb: $(TILE)/5_cts.odb flow/route.tcl flow/congestion_image.py $(BACKEND) $(TILE_SDC)
 	LEVEL=sae_tile $(OPENROAD) flow/route.tcl 2>&1 | tee $(TILE)/logs/6_route.log
 
-$(TILE)/6_final.gds: $(TILE)/6_route.odb flow/finish.tcl flow/layout_image.py $(BACKEND) $(TILE_SDC)
+# Last setup and hold fixes on the routed tile, by flavour alone, so that
+# every wire stays
+$(TILE)/6_route.spef: $(TILE)/6_route.odb flow/eco.tcl $(BACKEND)
+	LEVEL=sae_tile STEP=extract ECO_DB=6_route $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TILE)/logs/6_extract.log
+
+$(TILE)/6_swapped.odb: $(TILE)/6_route.spef flow/eco.tcl $(BACKEND) $(TILE_SDC)
+	LEVEL=sae_tile STEP=swaps ECO_ROUTED=6_route ECO_OUT=6_swapped $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TILE)/logs/6_swapped.log
+
+$(TILE)/6_final.gds: $(TILE)/6_swapped.odb flow/finish.tcl flow/layout_image.py $(BACKEND) $(TILE_SDC)
 	LEVEL=sae_tile $(OPENROAD) flow/finish.tcl 2>&1 | tee $(TILE)/logs/6_final.log
 
 $(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef: $(TILE)/6_final.gds

@@ -35,7 +35,10 @@ proc read_routed {name} {
 
 # Scale the tiles' early arcs, which the views give as late ones
 proc derate_tile_views {} {
-  set_timing_derate -early -cell_delay $::tile_early_derate [get_cells -filter "ref_name == $::tile_master" *]
+  set tiles [get_cells -quiet -filter "ref_name == $::tile_master" *]
+  if {[llength $tiles]} {
+    set_timing_derate -early -cell_delay $::tile_early_derate $tiles
+  }
 }
 
 # Hold misses of the scan modes. The flow's constraints time the functional

@@ -6,7 +6,7 @@ source flow/backend.tcl
 if {$level in $eco_levels} {
   read_db $out_dir/6_repair.odb
 } else {
-  read_db $out_dir/6_route.odb
+  read_db $out_dir/6_swapped.odb
 }
 read_corners
 set_wires
