@@ -288,12 +288,15 @@ lock,design,bench``) on the RTL of the commit that the README names.
        ``upd_ready`` flop is cleared by that register at edge a+1, so a
        transfer can complete at a+1 while the lane is in reset, and the
        update is dropped. ``drn_valid`` has the same one-cycle window.
-     - None in this change. The tile's ``upd_ready`` and ``drn_valid`` flops
-       were reset the same way before it, and the interface gives the links
-       as idle three cycles after ``rst_n`` is asserted.
-     - not covered: the bench's reset runs check the sums after each reset,
-       but not this edge
-     - open
+     - The ``upd_ready`` and ``drn_valid`` flops are cleared from the
+       tile's ``rst_n`` input, at edge a. The interface's reset table gives
+       the second ``clk`` edge after the assertion as the last one at which
+       a transfer can complete.
+     - The bench's link check in every run (no transfer from edge a+1 until
+       the next ``START``), and ``+test=reset_links`` (``rst_n`` at a random
+       phase in each pass with ``upd_valid`` and ``drn_ready`` held high)
+     - passed; on the RTL before the change the check failed in
+       ``reset_alone`` and ``reset_links``
    * - R22
      - medium
      - The plan names no point at which the scratchpad is written to +0

@@ -412,3 +412,15 @@ Make's ``engine-sources`` check failed, since the smaller tile moved the
 engine's bump straps, and the engine configuration's feed points were
 written again from the build's grid (commit 3ef16a7); the check runs again
 at the end of the build. The engine's main route started at 21:38.
+
+The engine of commit 2c7aea7 reached its finish at 01:15, about four hours
+after its floorplan: main route 1.1 hours, the ECO's route 1.2 hours, the
+repair's route 1.0 hour. The repair's route left 30 markers, the trim
+removed 20 grid stacks and left 10 signal-to-signal markers in the
+crossbar's middle, and the swaps left one channel net's load at 343.2 ps
+against 320 ps. The engine's sign-off was under way when the session ended;
+of the checks that finished, lvs failed on two shorts (net11359 to net8632
+to net9908, net10549 to net15724) and electrical on that pin, and the rest
+passed, setup +6.3 ps at SS and hold +5.8 ps at FF among them. Flat timing
+failed on clock-tree slew alone (137.6 ps at SS). The RTL then changed
+again (run 24), and the build started afresh there.

@@ -288,3 +288,21 @@ are given once the stage that measures them has run.
      - 0 gcells
      - 0 router violations
      - 6,959.9 um2 die, 4,309.6 um2 of cells, 28,863 cells
+   * - `19 <19_release_build.rst>`_ sixth part, commit 2c7aea7
+     - sae_engine
+     - release build's engine to its finish; sign-off stopped with the session after 21 checks: lvs 2 shorts, electrical 1 pin at 343.2 ps against 320 ps, the rest of those run pass
+     - +6.3
+     - 0
+     - +5.8 ps at FF
+     - 0 gcells
+     - 30 after the repair's route, 10 after the trim
+     - 102,457 um2 die
+   * - `24 <24_link_reset_layout.rst>`_ commit 395e1f0
+     - sae_tile
+     - build from an empty build/ on the RTL with the link flops cleared from rst_n: routed at -25.6 ps, then 93 cells to SL and 268 to R on the routed tile; SIGNOFF PASS sae_tile, 26 passed, figures recorded
+     - +7.5
+     - 0
+     - +15.0 ps at FF
+     - 0 gcells
+     - 0 router violations
+     - 6,959.9 um2 die, 4,302.1 um2 of cells, 28,842 cells

@@ -18,15 +18,15 @@ sae_engine,wire_length_um,741889
 sae_tile,bench_accumulate_end_ns,3257.24
 sae_tile,bench_accumulate_start_ns,2218.49
 sae_tile,bench_batch_cycles,1376
-sae_tile,cell_area_um2,4309.63
+sae_tile,cell_area_um2,4302.09
 sae_tile,core_area_um2,6577.1
 sae_tile,die_area_um2,6959.91
 sae_tile,excepted_endpoints,0
 sae_tile,exceptions,4
-sae_tile,hold_slack_ns,0.009251
+sae_tile,hold_slack_ns,0.015
 sae_tile,period_ns,1.25
-sae_tile,power_mw,4.55732
-sae_tile,setup_slack_ns,0.019898
-sae_tile,synth_cells,25747
+sae_tile,power_mw,4.51753
+sae_tile,setup_slack_ns,0.007533
+sae_tile,synth_cells,25819
 sae_tile,timed_endpoints,41512
-sae_tile,wire_length_um,141274
+sae_tile,wire_length_um,139658

@@ -1,0 +1,141 @@
+Link flops cleared ahead of the lane's reset, and both levels laid out again
+==========================================================================
+
+The tile's ``upd_ready`` and ``drn_valid`` flops were cleared by the tile's
+reset register like the rest of the lane, so a transfer on either link
+could complete at the edge that clears the lane, and be lost (R21 in the
+design review). Both flops are now cleared from the tile's ``rst_n`` input,
+one edge earlier (commit 48f1b8b). This record covers the test, the new
+layout of the tile and of the engine, and three flow changes made on the
+way: a flavour-swap stage on the routed tile, a thinner M2-to-M5 grid over
+the crossbar, and a lower slew target for the engine's repair step.
+
+The test
+--------
+
+A check in every bench run follows the tiles' reset register from the
+``rst_n`` pin (the engine's synchronizer, the spine's stage, the tile's
+register) and fails any update or drain transfer from the edge at which that
+register has been low for one cycle until the next ``START`` request. The
+run ``+test=reset_links`` asserts ``rst_n`` at a random phase in the count,
+scatter and accumulate passes with ``upd_valid`` and ``drn_ready`` held
+high, each followed by a batch checked bit for bit. It is in the tile's
+list of bench runs; the engine's list holds the command's limit of 12 runs,
+where the check still runs in every run. On the RTL before the change
+(commit 0ca65ca)::
+
+    ERROR at 9330.995 ns: drain link transfer on lanes eefe at clk edge 3 after rst_n fell, before a new START
+    ERROR at 1622.245 ns: update link transfer on lanes ffff at clk edge 3 ...   (count pass)
+    ERROR at 6940.995 ns: update link transfer on lanes ffff at clk edge 3 ...   (scatter pass)
+    ERROR at 12997.245 ns: drain link transfer on lanes ffff at clk edge 3 ...   (accumulate pass)
+    BENCH FAIL: reset_links
+
+The first line is the engine's ``reset_alone`` run, the others the tile's
+``reset_links``, which failed the same way on 24 of 24 seeds. On commit
+48f1b8b the engine's bench passes 17 of 17 and the tile's 11 of 11, and
+all 24 seeds pass. Every reset in the seed runs had all 16 lanes transfer
+at the first two edges after ``rst_n`` fell, so the edge that the interface
+still allows is exercised too. The uniform batch still takes 1,376 cycles.
+
+The test does not reach a reset at a pass's changeover, in the last
+drained range or during the ``START`` handshake, and its pulse is always the
+minimum of four ``clk`` cycles. The check takes the ``START`` request from
+the register port, so it ends a few cycles before the engine takes the
+start; it can miss a transfer there but never report a false one.
+
+The tile
+--------
+
+The build started from an empty ``build/`` on a clean checkout of commit
+48f1b8b at 03:26 (``make -k -j4 signoff SIGNOFF_FLAGS=--release``). The
+tile synthesized to 25,819 cells (25,747 on commit 2c7aea7) on the same
+outline, 66.096 x 105.300 um. Its route met every rule but left setup short
+on the c5 path from the hold mask to the adder's operand register::
+
+    global_setup_SS        -64.1 ps, TNS -17035.6 ps   (before the global route's repair)
+    setup_SS               -25.6 ps, TNS -102.4 ps     (routed, 11 endpoints)
+    fail setup/func/SS: -0.025606 ns (at least 0), g_lane[0].u_lane.hold_entry[5]_reg/QN
+         to g_lane[0].u_lane.u_acc.operand_sum_q[4]_reg/D; 11 of 10160 endpoints miss
+
+The tile now has a last stage on its routed database (commit 395e1f0): it
+extracts the wires and runs the engine's swap step, which changes cells'
+flavours only, so no wire moves. Ninety-three cells on the failing paths
+went to SL and took setup to +17.7 ps; the hold pass then moved 268 cells
+to R for margin at FF, leaving:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed
+     - After the swaps
+   * - Setup at SS
+     - -25.6 ps, 11 endpoints
+     - +7.5 ps
+   * - Hold at SS
+     - +27.8 ps
+     - +34.0 ps
+   * - Hold at FF
+     - +10.9 ps
+     - +15.0 ps
+
+The swapped tile's abstract is the same as the routed one's, byte for byte,
+and its timing views differ in the arcs through swapped cells (an output's
+clock-to-output arc by up to 28 ps at SS). The engine's floorplan and
+placement take only the abstract, so they were kept; make was stopped
+during the engine's clock-tree stage and started again at 04:24 on commit
+395e1f0, so that the engine is built from the clock tree on with the
+swapped tile's views. That start marks three inputs as unchanged for
+the built stages (``make -o``): the tile's bench list
+(``designs/sae_tile.json``, which gained a run), ``flow/backend.tcl``
+(which gained the repair step's slew target, read by the engine's repair
+step only) and the tile's abstract.
+
+The swapped tile passes the sign-off command with ``--record``
+(``signoff run signoff/sae_tile.toml -j 6 --record``, 04:28 to 04:44)::
+
+    PASS  slack        60 of 60 items passed, 532 s
+    PASS  bench        11 of 11 items passed, 401 s
+    PASS  gatesim      16 of 16 items passed
+    PASS  mutants      2 of 2 items passed
+    figures: ... synth_cells=25819 die_area_um2=6959.9 cell_area_um2=4302.1 power_mw=4.5175
+             setup_slack_ns=0.007533 hold_slack_ns=0.015
+    SIGNOFF PASS sae_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+
+The final netlist holds 28,842 cells, 947 of them SLVT (3.3%). Static IR
+drop is 0.11% on each rail, clock skew 21.3 ps and the worst clock-pin slew
+31.0 ps; coverage is 100% of lines and branches and every mutant (30 of 30,
+20 of 20 control) is caught. The figures went into ``runs/signoff.csv``.
+Make's own sign-off of the tile, with the release bars, was stopped for
+this run, since the recorded figures moved.
+
+.. image:: img/sae_tile_run24.png
+   :width: 300
+
+The engine
+----------
+
+Every engine route so far left its markers in the strip's middle third,
+between the two central tile rows, on M2 to M4 beside the grid's via
+stacks. The last release build (commit 2c7aea7) shows it again: the main
+route ended with 36 markers at x 109 to 117 um and y 238 to 287 um, the
+repair's route with 30, of which the trim step removed 20 at the grid's
+stacks and 10 signal-to-signal markers were left (two LVS shorts among
+them), and one channel net read 343 ps at SS against the limit of 320 ps.
+Two changes went into this build before the engine reached them:
+
+* The grid keeps the M2-to-M5 stacks of only every second M5 strap of each
+  net over the crossbar, the strip's middle third between the two central
+  tile rows (commit 298ee0e): 3 of 7 VDD and 4 of 8 VSS straps thinned,
+  11,324 shapes removed, from x 107.2 to 117.7 um and y 118.3 to 336.9 um.
+  Each stack's M3 and M4 pads cut a spine track, and the trim step had
+  shown that markers beside them clear once the stack is gone. The static
+  drop there was 0.49% (VDD) and 0.57% (VSS) on the last release layout,
+  against the engine's share of 1.9%.
+* The repair step works to 260 ps of slew, as the ECO does before its
+  route, where it worked to 290 ps (commit fbd15fd). The repair's route
+  lays every net again from its guides, and the channel net above had
+  held under 290 ps on the ECO's wires and read 343 ps after the repair's
+  route, on 28.4 against 39.0 fF at the same resistance.
+
+ENGINE_PROGRESS

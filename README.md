@@ -14,7 +14,7 @@ register port, MBIST and an IEEE 1149.1 TAP.
 
 The routed engine of run 14: tiles in two columns, the SRAM banks beside
 their lanes' tiles, and the crossbar's wiring in the spine between them. The routed tile
-is pictured in [run 23](runs/23_update_ready_and_latency.rst).
+is pictured in [run 24](runs/24_link_reset_layout.rst).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the scan chains in
@@ -25,126 +25,52 @@ runs that decided something are recorded in [runs/](runs/README.rst).
 
 ## Status
 
-RTL freeze: the RTL under `rtl/` was frozen at commit 84acc45. Two changes
-followed, each with a gate-simulation run as its reason: the tile's
-assertions start at the first reset (commits baeca70 and 5d37780). They are
-simulation guards, and both synthesized netlists are unchanged by them.
+The RTL under `rtl/` is that of commit 48f1b8b. Since the first sign-off
+three changes went into the tile's RTL, and the engine's RTL is unchanged.
+`upd_ready` stays high through a pass until the lane has taken its count,
+and a record reaches the adder's operand register five cycles after its
+bank read (commits 5805d1d and 028b20d,
+[run 23](runs/23_update_ready_and_latency.rst)). The `upd_ready` and
+`drn_valid` flops are cleared from the tile's `rst_n` input, a cycle ahead
+of the rest of the lane, so that no transfer completes at the edge that
+clears the lane (commit 48f1b8b, [run 24](runs/24_link_reset_layout.rst)).
 
-Commit 5805d1d changes the tile's RTL to meet Requirement 2 in full
-([run 23](runs/23_update_ready_and_latency.rst)). `upd_ready` now stays high
-through a pass until the lane has taken its count, where before it fell for
-one to three cycles whenever the sender left a ready cycle unused near the
-end of the pass. A record now reaches the adder's operand register five
-cycles after its bank read, where it took seven. The engine's RTL is
-unchanged. Both levels are being laid out again. The tile of commit
-2c7aea7 is signed off on the current RTL: `signoff run
+Both levels are being laid out again from this RTL by one
+`make -k -j4 signoff SIGNOFF_FLAGS=--release` from an empty `build/` on a
+clean checkout (run 24). The tile of that build is signed off: `signoff run
 signoff/sae_tile.toml --record` gave `SIGNOFF PASS sae_tile` (26 checks
 passed) in every mode at the slow, typical and fast corners, with setup
-+19.9 ps at SS and hold +9.3 ps at FF ([run 23](runs/23_update_ready_and_latency.rst)).
-The engine is not signed off on the current RTL until its layout ends.
-The review of the change left one finding open, which the design before
-it had as well: `upd_ready` and `drn_valid` are cleared one cycle
-after the tile's reset register falls, so a transfer can complete in the
-first cycle of a lane's reset and be dropped (R21 in the design review).
-The engine's figures below, and the table's rows whose run column names
-run 14 or earlier, come from the layouts of the RTL before commit 5805d1d.
++7.5 ps at SS and hold +15.0 ps at FF. The engine is not signed off on the
+current RTL, since its layout has not ended. The engine's figures below
+come from run 14, the last engine layout that passed the sign-off command
+(`SIGNOFF PASS sae_engine`, 29 checks passed, on the RTL before commit
+5805d1d). That layout was built stage by stage across runs 09, 11 and 14,
+not by one `make signoff`.
 
-On the RTL before commit 5805d1d the tile was also signed off:
-`signoff run signoff/sae_tile.toml --record` gave `SIGNOFF PASS sae_tile`
-(27 checks passed) on its GDS, in every mode at the slow, typical and fast
-corners ([run 06](runs/06_tile_signoff.rst) for the layout,
-[run 10](runs/10_engine_eco.rst) for the last run).
-
-The engine's layout of run 14 is signed off by the sign-off command:
-`signoff run signoff/sae_engine.toml --record` gave `SIGNOFF PASS
-sae_engine` (29 checks passed) in every mode at the slow, typical and fast
-corners ([run 14](runs/14_engine_tile_margin.rst)), with setup +16.6 ps at
-SS and hold +7.7 ps at FF. That layout was built stage by stage across
-runs 09, 11 and 14, not by one `make signoff`, and the project's flat
-timing still fails on it, so the design as a whole is not signed off. Run
-14 runs the ECO's repair step again on run 11's routed database with 20 ps
-more hold margin at the tiles' input pins, for the OCV that the tile view's
-hold check leaves out and the other port reference that flat timing takes.
-Flat timing's hold now passes in every mode (+5.5 ps at FF, -4.9 ps in run
-13). Its one miss is the clock tree's slew: 127.0 ps at SS at a leaf
-buffer's input, where 60 ps is the limit, on long fifth-level nets of run
-09's tree. A split of those nets in the repair step, ahead of its hold
-repair, was routed in runs 15 and 16. On every net over 45 ps it moved the
-root's nets too, and the route left 98 markers beside the clock root (run
-15). Flat timing on that layout found three more problems: the tile's own
-tree is over the limit (75.4 ps at SS at a leaf buffer's input, hidden
-until then by the engine's 127.0 ps), skew rose to 103.4 ps, and hold at FF
-missed by 10.7 ps behind split nets, which the repair timed with their
-placement estimate. Run 16 took only nets over 55 ps, left the root's nets alone and routed
-with 2 markers (removed by the trim); flat timing there reads skew 91.3 ps
-and hold -0.8 ps at SS on one endpoint, and the worst tree pin is a split
-buffer's input at 77.7 ps, which the split's estimate had put at 54.6 ps
-or less. The split is off in the flow, which
-builds run 14's layout. Run 17 put the ECO's changes in on the main
-route's own extraction and routed only the nets they touched, to save one
-of the engine's three routes; its markers needed a second round, and the
-result left 9 pins over the 320 ps slew limit, so the flow went back to
-run 14's ECO ([run 17](runs/17_engine_one_eco_route.rst)). Run 18
-placed the engine with routability-driven global placement, to thin out
-the strip's middle, where every engine route has left its markers and
-spent its longest rounds. At global route it cut the overflow by a fifth
-and improved setup, hold and skew, but the strip's core stayed full, and
-it was not routed ([run 18](runs/18_engine_routability_place.rst)). The
-cause traced there is the crossbar's decoded selects, buffered out along
-the strip to the mux cells that they drive.
-
-Release 1.0 is being built: one `make -k -j4 signoff SIGNOFF_FLAGS=--release`
-and `make handoff` from an empty `build/` on a clean checkout
-([run 19](runs/19_release_build.rst)). Its stages add up to about 9.2
-hours, longer than a working session on this machine, so it runs in
-parts, each started by make on the same folder. A first build reached the
-repair's route: the tile passed with the release bars (`SIGNOFF PASS
-sae_tile`, 27 passed) with the netlist and views of run 06 byte for byte,
-and the engine's ECO route ended with 14 router markers and setup +5.5 ps
-at SS after the flavour swaps. Its repair route, which routed only the
-nets that the repair touched, stopped three times on a pin without an
-access point (DRT-1231), each time on another untouched net, and now
-starts with every wire taken off and the guides kept, as the ECO's route
-does. That build was lost with its machine. A second, from an empty
-`build/` on commit 8ebd213, reached the repair's route in 4.2 hours on
-this machine (tile route 1,887 s, engine main route 5,677 s, the ECO's
-route 4,644 s) and was lost with its machine too. The release build now
-runs from an empty `build/` on commit 2c7aea7, the mended RTL: its tile
-passes with the release bars (`SIGNOFF PASS sae_tile`, 27 passed, record
-17 of 17), and the engine is being built. Until it ends, the engine's
-figures below come from the runs named in the table, and the release
-commit will be the one that the build ends on.
-
-The engine's placement and clock-tree stages do not repeat exactly at 8
-threads: two runs from one database differ in the orientation of one to
-three cells, at 2 threads too, and at one thread they repeat byte for byte
-([run 20](runs/20_engine_repeatability.rst)), so the Makefile gives them
-one thread. The tile's clock-slew misses in flat timing are all on the
-clock gates' branch of its tree, and eight gates a leaf buffer take that
-branch's worst input from 57.4 to 36.4 ps at global route, not routed yet
-([run 21](runs/21_tile_clock_gate_tree.rst)). Ten changes to the engine's own tree, tried inside its
-clock-tree stage and judged at global route, all leave pins over 60 ps;
-the best moves the tree's buffers to their loads and takes the worst pin
-from 133.3 to 96.1 ps ([run 22](runs/22_engine_tree_trials.rst)).
+The design as a whole is not signed off and no release has been made. Flat
+timing fails on the clock tree's slew, and one `make signoff` takes longer
+than five hours. Both stand in [signoff/pending](signoff/pending) with the
+attempts made on them.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Uniform batch, from the rise of `reg_req` of the `CTRL.START` write to the last drain transfer | at most 1,800 cycles | 1,376 cycles (1,454 before commit 5805d1d) | bench `+test=workload`, run 23 | met |
 | Updates to one bucket back to back | never stall | `upd_ready` stays high from the first ready cycle of a pass until the count is taken, checked in every bench run, with one idle cycle after the first transfer of each pass in `one_key_gap` | bench, run 23 | met |
 | Bank read to adder input | at most 5 cycles | 5 cycles (7 before commit 5805d1d) | `make latency`, run 23 | met |
-| Testbench on the RTL and netlists | every run passes | bench 17 of 17, gate simulation 24 of 24 on the final netlists | `signoff run`, run 14 | met |
-| Coverage, lines and branches | 90% | tile 100% and 100%; engine 99.6% and 99.6% | run 23 | met |
-| Mutants caught | 26 of 30, 14 of 20 control | tile 30 of 30 and 20 of 20; engine 30 of 30 and 20 of 20 | run 23 | met |
-| Tile instances | estimate 26,000 | 25,747 synthesized, 28,863 placed cells at the end | [run 01](runs/01_trial_synthesis.rst), run 23 | E set to 40 |
+| Link transfers in reset | none from the edge that clears the lanes until a new `START` | none; the last can complete at the second `clk` edge after `rst_n` is asserted, checked in every bench run and with `rst_n` at a random phase in each pass in `reset_links` | bench, run 24 | met |
+| Testbench on the RTL and netlists | every run passes | engine bench 17 of 17 on the current RTL; tile bench 11 of 11 and gate simulation 16 of 16 on the tile's final netlist (run 24); engine gate simulation 24 of 24 on run 14's netlists | `signoff run`, runs 24 and 14 | met |
+| Coverage, lines and branches | 90% | tile 100% and 100%; engine 99.6% and 99.6% | run 24 | met |
+| Mutants caught | 26 of 30, 14 of 20 control | tile 30 of 30 and 20 of 20; engine 30 of 30 and 20 of 20 | run 24 | met |
+| Tile instances | estimate 26,000 | 25,819 synthesized, 28,842 cells in the final netlist | [run 01](runs/01_trial_synthesis.rst), run 24 | E set to 40 |
 | Top instances | estimate 18,000, size check 54,000 | 39,820 synthesized | engine synthesis | over the estimate |
-| Tile shape and utilization | 1.6:1, 58% | 1.593:1, 57.4% placed, 66.0% after the tree and hold cells; outline 66.096 x 105.300 um, 6,959.9 um2 against 7,100 | [run 03](runs/03_placement.rst), run 23 | met |
+| Tile shape and utilization | 1.6:1, 58% | 1.593:1, 57.4% placed, 65.9% after the tree and hold cells; outline 66.096 x 105.300 um, 6,959.9 um2 against 7,100 | [run 03](runs/03_placement.rst), run 24 | met |
 | Engine outline, top channels | 106,500 um2, channels at most 10 um | 225.072 x 455.220 um (102,457 um2), channels at most 9.0 um | floorplan check on the release build's placement (commit 2c7aea7) | met |
-| SLVT share | at most 35% a level | tile 2.8% (820 of 28,863 cells); engine 8.8% (4,426 of 50,027) after the ECO and its repair | `scripts/slvt_share.py`, runs 23 and 14 | met |
+| SLVT share | at most 35% a level | tile 3.3% (947 of 28,842 cells); engine 8.8% (4,426 of 50,027) after the ECO and its repair | `scripts/slvt_share.py`, runs 24 and 14 | met |
 | Scan chains | 32, within 2% | 1,525 to 1,526 flops, 34 lockup latches; all 32 chains shift on the final netlists | `scripts/chain_lengths.py`, `scripts/shift_sim`, run 14 | met |
-| Tile setup and hold, every mode, SS, TT and FF | no negative slack | +19.9 ps setup at SS, +9.3 ps hold at FF | [run 23](runs/23_update_ready_and_latency.rst) | met |
-| Tile clock tree | inside the engine's 595 ps and 100 ps | 213.1 ps insertion, 27.7 ps skew, 36.5 ps clock-pin slew at SS | run 23 | met |
-| Tile power and static IR drop | 0.5% share | 4.56 mW on the accumulate pass, 0.13% | run 23 | met |
-| Tile DRC, LVS, routing | clean | 0 markers, LVS passed, 0 router violations | run 23 | met |
+| Tile setup and hold, every mode, SS, TT and FF | no negative slack | +7.5 ps setup at SS, +15.0 ps hold at FF, after 93 cells to SL and 268 to R on the routed tile | [run 24](runs/24_link_reset_layout.rst) | met |
+| Tile clock tree | inside the engine's 595 ps and 100 ps | 206.4 ps insertion and 21.3 ps skew at SS; sign-off's worst clock-pin slew 31.0 ps | run 24 | met |
+| Tile power and static IR drop | 0.5% share | 4.52 mW on the accumulate pass, 0.11% | run 24 | met |
+| Tile DRC, LVS, routing | clean | 0 markers, LVS passed, 0 router violations | run 24 | met |
 | Engine clock insertion and skew, SS | 595 ps, 100 ps over every flop and SRAM | flat: 415.8 to 505.5 ps, 89.7 ps of skew over 48,803 flops and SRAMs; sign-off's clocks check (latency, skew, port skew, clock-pin slew) passes, 38 of 38 | `scripts/flat_timing`, `signoff run`, run 14 | met |
 | Engine setup, every mode and corner | no negative slack | +16.6 ps at SS, in sign-off and in flat timing | run 14 | met |
 | Engine hold, every mode and corner | no negative slack | sign-off: +7.7 ps at FF, every mode passes; flat timing: +5.5 ps at FF (-4.9 ps in run 13, on the update inputs into u_tile_4) | run 14 | met |
