@@ -138,4 +138,8 @@ Two changes went into this build before the engine reached them:
   held under 290 ps on the ECO's wires and read 343 ps after the repair's
   route, on 28.4 against 39.0 fF at the same resistance.
 
-ENGINE_PROGRESS
+The engine's clock tree on the swapped tile's views gave 493.3 ps of
+insertion and 57.2 ps of skew at SS over 8,069 sinks, setup -0.6 ps at SS
+on one endpoint and hold +4.5 ps at FF. Global routing found 5,261,587
+units of resource against 5,254,411 on the last release build, with no
+overflow on either.
