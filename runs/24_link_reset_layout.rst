@@ -143,3 +143,31 @@ insertion and 57.2 ps of skew at SS over 8,069 sinks, setup -0.6 ps at SS
 on one endpoint and hold +4.5 ps at FF. Global routing found 5,261,587
 units of resource against 5,254,411 on the last release build, with no
 overflow on either.
+
+The thinner grid shows in each route's markers, against the release build
+of commit 2c7aea7 on the same floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - Commit 2c7aea7
+     - This build
+     - Time here
+   * - Main route
+     - 36 markers
+     - 8 markers
+     - 4,199 s
+   * - The ECO's route
+     - 40 markers
+     - 9 markers
+     - 3,666 s
+
+The ECO put in 762 hold cells at 522 endpoints, 2,534 swaps to SL, 189
+upsized slew drivers and 75 slew buffers. After its route and swaps, setup
+is +0.1 ps at SS and hold -7.1 ps at FF on a few endpoints, with 23 pins
+over the slew limit, all for the repair step. The repair put in 66 hold
+cells, upsized 102 slew drivers, added 28 slew buffers and took the wires
+off 10 of the 12 nets in the ECO route's markers; 21 pins were left over
+its target of 260 ps, estimated from placement, and 747 nets went to its
+route, which started at 07:07.
