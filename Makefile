@@ -35,7 +35,8 @@ $(ENGINE)/2_floorplan.odb $(ENGINE)/3_pdn.odb $(ENGINE)/4_1_gpl.odb $(ENGINE)/4_
 $(ENGINE)/4_place.odb $(ENGINE)/5_cts.odb: private override THREADS = 1
 $(ENGINE)/6_route.odb $(ENGINE)/6_eco_cells.odb $(ENGINE)/6_eco_routed.odb $(ENGINE)/6_eco.odb $(ENGINE)/6_final.gds: private override THREADS = 12
 $(ENGINE)/6_repair_cells.odb $(ENGINE)/6_repair_routed.odb $(ENGINE)/6_repair.odb: private override THREADS = 12
-$(ENGINE)/6_route.spef $(ENGINE)/6_eco_routed.spef $(ENGINE)/6_repair_trimmed.spef $(ENGINE)/6_repair_trimmed.odb: private override THREADS = 8
+$(ENGINE)/6_mend_routed.odb $(ENGINE)/6_mended.odb: private override THREADS = 12
+$(ENGINE)/6_route.spef $(ENGINE)/6_eco_routed.spef $(ENGINE)/6_repair_trimmed.spef $(ENGINE)/6_repair_trimmed.odb $(ENGINE)/6_mend_routed.spef: private override THREADS = 8
 $(ENGINE)/reports/6_eco_hold_shift.txt $(ENGINE)/reports/6_eco_hold_capture.txt: private override THREADS = 2
 
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -185,7 +186,7 @@ $(ENGINE)/reports/check_floorplan.rpt: $(ENGINE)/4_place.odb scripts/check_floor
 .PHONY: engine-cts engine-route engine-eco engine-final
 engine-cts: $(ENGINE)/5_cts.odb
 engine-route: $(ENGINE)/6_route.odb
-engine-eco: $(ENGINE)/6_repair.odb
+engine-eco: $(ENGINE)/6_mended.odb
 engine-final: $(ENGINE)/6_final.gds
 
 $(ENGINE)/5_cts.odb: $(ENGINE)/4_place.odb $(TILE_LIBS) flow/cts.tcl $(BACKEND) $(ENGINE_SDC)
@@ -254,7 +255,34 @@ $(ENGINE)/6_repair.odb: $(ENGINE)/6_repair_trimmed.spef flow/eco.tcl $(BACKEND) 
 	  LEVEL=sae_engine STEP=test_swaps MODE=$$mode ECO_ROUTED=6_repair_trimmed ECO_OUT=6_repair $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_repair_$$mode.log || exit 1; \
 	done
 
-$(ENGINE)/6_final.gds: $(ENGINE)/6_repair.odb $(TILE)/6_final.gds flow/finish.tcl flow/layout_image.py $(BACKEND) $(ENGINE_SDC)
+# Mend: the repair's route ends after its tenth round with markers still
+# falling; the wires of the signal nets in the markers that the trim leaves
+# come off and the router goes on from there, holding every other net
+# (flow/mend.tcl), then extraction and the swaps again on the new wires.
+# (flow/mend.tcl). It starts from a copy, from which flow/pin_access.tcl
+# takes the nets of pins that the router finds without an access point
+# (DRT-1231), as in the repair's route, three times at most.
+$(ENGINE)/6_mend_routed.odb: $(ENGINE)/6_repair.odb flow/mend.tcl flow/pin_access.tcl
+	rm -f $@
+	cp $(ENGINE)/6_repair.odb $(ENGINE)/6_mend_start.odb
+	for attempt in 1 2 3 4; do \
+	  LEVEL=sae_engine STEP=route $(OPENROAD) flow/mend.tcl 2>&1 | tee $(ENGINE)/logs/6_mend_route.log && exit 0; \
+	  [ $$attempt -lt 4 ] && grep -q 'DRT-1231' $(ENGINE)/logs/6_mend_route.log || exit 1; \
+	  cp $(ENGINE)/logs/6_mend_route.log $(ENGINE)/logs/6_mend_route_stopped_$$attempt.log; \
+	  LEVEL=sae_engine ROUTE_DB=6_mend_start ROUTE_LOG=$(ENGINE)/logs/6_mend_route_stopped_$$attempt.log \
+	    $(OPENROAD) flow/pin_access.tcl 2>&1 | tee $(ENGINE)/logs/6_mend_access_$$attempt.log || exit 1; \
+	done; exit 1
+
+$(ENGINE)/6_mend_routed.spef: $(ENGINE)/6_mend_routed.odb
+	LEVEL=sae_engine STEP=extract ECO_DB=6_mend_routed $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_mend_extract.log
+
+$(ENGINE)/6_mended.odb: $(ENGINE)/6_mend_routed.spef flow/eco.tcl $(BACKEND) $(ENGINE_SDC)
+	LEVEL=sae_engine STEP=swaps ECO_ROUTED=6_mend_routed ECO_OUT=6_mended $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_mended.log
+	for mode in shift capture; do \
+	  LEVEL=sae_engine STEP=test_swaps MODE=$$mode ECO_ROUTED=6_mend_routed ECO_OUT=6_mended $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_mended_$$mode.log || exit 1; \
+	done
+
+$(ENGINE)/6_final.gds: $(ENGINE)/6_mended.odb $(TILE)/6_final.gds flow/finish.tcl flow/layout_image.py $(BACKEND) $(ENGINE_SDC)
 	LEVEL=sae_engine $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ENGINE)/logs/6_final.log
 
 $(ENGINE)/6_final.odb $(ENGINE)/6_final.def $(ENGINE)/6_final.v $(ENGINE)/6_final.spef: $(ENGINE)/6_final.gds

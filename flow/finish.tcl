@@ -4,7 +4,7 @@ source flow/common.tcl
 source flow/backend.tcl
 
 if {$level in $eco_levels} {
-  read_db $out_dir/6_repair.odb
+  read_db $out_dir/6_mended.odb
 } else {
   read_db $out_dir/6_swapped.odb
 }
