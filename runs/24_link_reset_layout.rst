@@ -171,3 +171,166 @@ cells, upsized 102 slew drivers, added 28 slew buffers and took the wires
 off 10 of the 12 nets in the ECO route's markers; 21 pins were left over
 its target of 260 ps, estimated from placement, and 747 nets went to its
 route, which started at 07:07.
+
+The repair's route took 3,324 s at twelve threads and stopped after its
+tenth round with 22 markers. The trim took out 11 of the grid's via stacks
+(44 shapes) under them and left 11 markers and one other in their areas.
+The swaps on the trimmed wires moved 13 cells to SL and 86 to R; the scan
+modes' sessions moved none::
+
+    routed_setup_SS        -1.5 ps        setup_SS   8.3 ps
+    routed_hold_FF          2.5 ps        hold_FF    2.5 ps
+    slew_left              0 pins over the limit
+
+The first sign-off
+------------------
+
+``signoff run signoff/sae_engine.toml -j 10 --record`` on that layout
+(08:11 to 08:51) passed every item but two::
+
+    PASS  slack        84 of 84 items passed
+    PASS  electrical   25 of 25 items passed
+    PASS  clocks       38 of 38 items passed
+    PASS  ir           2 of 2 items passed
+    FAIL  lvs          6 of 7 items passed
+            fail shorts: 3 shorts: net11640 to net8539, net11620 to net8337 to net9030 to net9103, net11414 to net11417
+    FAIL  routing      4 of 11 items passed
+            fail shorts: 5 shorts: net11640 to net8539 on M2 at 102.393 222.939 um, net11414 to net11417 on M2 at 109.899 213.723 um, ...
+            fail rules/Metal_Spacing/M3: 1: net11608 and net9113 at 120.969 224.100 um
+    figures: ... setup_slack_ns=0.008327 hold_slack_ns=0.008135 power_mw=134.71
+    SIGNOFF FAIL sae_engine (not signed off): 26 passed; failed: routing, lvs
+
+The grid's thinning shows here too: for the first time every marker left
+is between two signal nets, none beside a via stack of the grid. They lie
+at x 102 to 122 um and y 213 to 225 um, in the strip's middle third, and
+each is at a cell's pin: the M2 wire of ``net11414`` leaves its pin at
+x 109.809 um along the track y 213.723 um and runs over the access of
+``net11417``'s pin 0.108 um away on the same track. The router's count was
+still falling when its tenth round ended (44, 43, 22 in its last three).
+
+The mend stage
+--------------
+
+A last stage on the routed database goes on from there (commit ccfebea,
+``flow/mend.tcl``). It takes the wires off the signal nets in the markers
+that the trim leaves, holds every other net's wires, and runs the router a
+round at a time: one incremental round over the die, which lays only the
+nets without wires, then 21 rounds that work only where markers are, with
+the costs of the router's own rounds 3 to 24 (its rounds 17 and 25, which
+rip up every net of the die, are left out). It starts from a copy of the
+repaired database, so that ``flow/pin_access.tcl`` can take more nets off
+after a stop on a pin without an access point (DRT-1231), as in the
+repair's route. Extraction and the swaps then run again, and the finish
+reads the mended database.
+
+On this build the first attempt took the wires off the 11 nets of the 12
+markers and stopped 33 s into its first round on
+``g_lane[15].u_bank.expect_q[25]_reg/SE``. The step for such pins took off
+that pin's scan-enable branch and the 138 others, and the second attempt
+laid 150 nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - Markers after it
+     - 4,917
+     - 1,716
+     - 183
+     - 65
+     - 35
+     - 19
+     - 13
+     - 13
+     - 2
+     - 2
+     - 0
+   * - Time
+     - 10:50
+     - 18:24
+     - 4:21
+     - 1:01
+     - 2:05
+     - 1:01
+     - 0:22
+     - 0:18
+     - 0:07
+     - 0:00
+     - 0:53
+
+The route took 2,491 s with a peak of 33.2 GB at twelve threads and left
+no net without wires. This was run on a copy of the build's repaired
+database with the committed step, and its database and logs were put into
+the build, from which make ran the extraction, the swaps and the finish.
+
+The swaps on the mended wires found setup at +8.6 ps at SS and hold
++2.3 ps at FF, moved 11 cells to R for margin and none to SL, and left no
+pin over the slew limit; the scan modes' sessions moved none.
+
+Sign-off of the engine
+----------------------
+
+``signoff run signoff/sae_engine.toml -j 10 --record`` on the mended
+layout (15:41 to 16:27)::
+
+    PASS  bench        17 of 17 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  electrical   25 of 25 items passed     worst slew place13330/A 0.307 ns at SS (at most 0.32)
+    PASS  slack        84 of 84 items passed
+    PASS  ir           2 of 2 items passed       VDD 0.70%, VSS 0.76% (at most 1.9)
+    PASS  drc          3 of 3 items passed
+    PASS  clocks       38 of 38 items passed     clock-pin slew 51.5 ps at TT (at most 60)
+    PASS  routing      6 of 6 items passed       0 violations, 0 shorts, 0 of 54063 nets open
+    figures: ... die_area_um2=1.0246e+05 cell_area_um2=7484.4 wire_length_um=7.4714e+05 power_mw=134.71
+             setup_slack_ns=0.008585 hold_slack_ns=0.008237
+    SIGNOFF PASS sae_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The worst setup path is the crossbar's allocation, from
+``g_lane[13].u_rd_issue.grant_reg`` to ``u_xbar.output_record_q[601]``,
++8.6 ps at SS; the worst hold is +8.2 ps at FF in shift and capture, from
+the register port's write data to a chain's lockup latch, and +11.2 ps at
+FF in the functional mode. Clock latency at SS is 473.0 ps on average and
+skew 85.1 ps; port skew of ``clk`` is 34.4 ps against 62.5 ps. Lines and
+branches are 99.6% covered and every mutant is caught (30 of 30, 20 of 20
+control). The figures went into ``runs/signoff.csv``. The command found no
+lock folder beside the build's clone, so it compared no lock in this run.
+
+.. image:: img/sae_engine_run24.png
+   :width: 300
+
+The project's own checks ran on the final netlists (``make -k -j3
+own-checks``, 15:41 to 16:15):
+
+* Shift simulation: all 32 chains of the engine with zero-delay cells
+  (1,272 s), the tile's 4 chains with its routed cell delays at SS and FF.
+* MBIST through the TAP: 16 banks pass, and each of the 14 fault classes is
+  found at the bank and address the algorithm must find (150,033 cycles).
+* Four-state check: no control output unknown after reset (147 s).
+* Chains: 32 chains of 1,512 to 1,513 flops with 34 lockup latches.
+* SLVT share: tile 3.3% (947 of 28,842 cells), engine 8.5% (4,272 of
+  50,462).
+* Floorplan: every item passes, widest channel 9.0 um; the engine's feed
+  points equal the straps under the bump pads.
+* Flat timing fails on clock-tree slew alone, as before:
+
+::
+
+    func     SS  setup   7.5 ps  hold 12.8 ps  insertion 439.6 to 523.9 ps skew 84.3 ps  clock slew 160.4 ps (limit 60.0 ps)  FAIL
+    func     FF  setup 346.0 ps  hold  1.8 ps  insertion 268.9 to 342.4 ps skew 73.4 ps  clock slew 161.6 ps (limit 60.0 ps)  FAIL
+    shift    FF  hold   3.1 ps   capture FF  hold 1.7 ps   mbist FF  hold 1.8 ps          pass
+
+The flat netlist's hold at FF (+1.7 ps) is 6.5 ps under the sign-off
+command's (+8.2 ps), which times the tile by its views; the ECO's hold
+margin covers that gap, as run 12 set it.

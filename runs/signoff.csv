@@ -1,20 +1,20 @@
 name,figure,value
-sae_engine,bench_accumulate_end_ns,3354.74
-sae_engine,bench_accumulate_start_ns,2220.99
-sae_engine,bench_batch_cycles,1454
-sae_engine,cell_area_um2,7439.11
-sae_engine,core_area_um2,101867
-sae_engine,die_area_um2,103339
+sae_engine,bench_accumulate_end_ns,3257.24
+sae_engine,bench_accumulate_start_ns,2218.49
+sae_engine,bench_batch_cycles,1376
+sae_engine,cell_area_um2,7484.4
+sae_engine,core_area_um2,100993
+sae_engine,die_area_um2,102457
 sae_engine,excepted_endpoints,9396
 sae_engine,exceptions,56
-sae_engine,hold_slack_ns,0.007736
+sae_engine,hold_slack_ns,0.008237
 sae_engine,max_delays_ns,31.25
 sae_engine,period_ns,1.25
-sae_engine,power_mw,134.166
-sae_engine,setup_slack_ns,0.016555
+sae_engine,power_mw,134.715
+sae_engine,setup_slack_ns,0.008585
 sae_engine,synth_cells,39796
 sae_engine,timed_endpoints,80588
-sae_engine,wire_length_um,741889
+sae_engine,wire_length_um,747143
 sae_tile,bench_accumulate_end_ns,3257.24
 sae_tile,bench_accumulate_start_ns,2218.49
 sae_tile,bench_batch_cycles,1376
