@@ -147,7 +147,8 @@ lock,design,bench``) on the RTL of the commit that the README names.
        VDD 0.74% and VSS 0.68%, passed (runs 09 and 11); VDD 0.73% and
        VSS 0.68% after the repair step (run 12), and the same with three
        of the grid's via stacks removed under router markers (run 13) and
-       with the repair's extra hold cells (run 14)
+       with the repair's extra hold cells (run 14); VDD 0.70% and
+       VSS 0.76% with the thinner grid over the crossbar, passed (run 24)
    * - R12
      - medium
      - A clock pin at the bottom edge gives no margin under 595 ps with 300
@@ -179,7 +180,10 @@ lock,design,bench``) on the RTL of the commit that the README names.
        estimate's 54.6 ps (run 16); the split is off in the flow; ten
        changes inside the clock-tree stage, judged at global route, leave
        the worst tree pin at 96.1 ps at best, with 85.1 ps of skew (run 22,
-       not routed); tile clocks check passed (run 06)
+       not routed); on the layout of run 24 every clocks item passes
+       (85.1 ps of skew), flat timing reads 84.3 ps of skew and 160.4 ps
+       of slew at a leaf buffer's input (open); tile clocks check passed
+       (runs 06 and 24)
    * - R13
      - medium
      - Tiles on the die edge leave no rows for the port buffers.
@@ -194,7 +198,8 @@ lock,design,bench``) on the RTL of the commit that the README names.
        them (run 12), none with those buffers halfway to the far loads
        (runs 13 and 14); 9 pins on two nets, worst 356.5 ps at SS, after an
        ECO in one route whose second round for its markers laid one of the
-       nets again (run 17, taken out of the flow)
+       nets again (run 17, taken out of the flow); none, worst 307 ps at
+       SS, passed (run 24)
    * - R14
      - high
      - Registering ``drn_ready`` before use means the tile cannot know in
@@ -220,7 +225,9 @@ lock,design,bench``) on the RTL of the commit that the README names.
        passes at sign-off (run 14); flat timing, which takes the port
        reference from a tile register, read the update inputs into
        ``u_tile_4`` 4.9 ps short of hold at FF (run 13), and passes them
-       with 20 ps more hold margin at the tiles' inputs (run 14)
+       with 20 ps more hold margin at the tiles' inputs (run 14); port
+       skew 34.4 ps and every clocks item passes, flat timing passes
+       (run 24)
    * - R16
      - high
      - A debugger starts MBIST and stops ``tck``. A later ``rst_n`` pulse

@@ -10,13 +10,11 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views of both levels into
-``build/handoff/``, with a ``MANIFEST.sha256`` of every file. The views
-of the current RTL come from the release build, whose tile is signed off
-and whose engine is still being built. The figures below are of run 14's
-engine, on the RTL before the tile's change for Requirement 2, which was
-225.936 x 457.380 um. That layout was built stage by stage rather than by
-one rebuild, and flat timing's clock-slew miss on it is open, so the
-engine is not signed off as a whole. The README lists what is open.
+``build/handoff/``, with a ``MANIFEST.sha256`` of every file. The figures
+below are of run 24, whose tile and engine the sign-off command passes
+(``SIGNOFF PASS`` at both levels). Flat timing's clock-slew miss on that
+layout is open, and no release has been made; the README lists what is
+open.
 
 .. list-table::
    :header-rows: 1
@@ -52,8 +50,8 @@ engine is not signed off as a whole. The README lists what is open.
 
 Use the written constraints of the corner that you time. The port delays
 are offsets from the mean clock arrival at the registers, which differs by
-corner. For the engine's ``clk`` the reference arrives at 428.0 ps early
-and 503.5 ps late at SS, against 274.4 and 318.7 ps at FF (run 14), so one
+corner. For the engine's ``clk`` the reference arrives at 436.1 ps early
+and 509.9 ps late at SS, against 281.0 and 326.0 ps at FF (run 24), so one
 corner's file gives wrong slacks at another. ``make handoff-trial`` loads each level in
 OpenSTA from the hand-off folder alone and compares its worst slacks with sign-off's.
 
@@ -71,8 +69,8 @@ the whole block. The block's grid was designed and its drop judged with the
 supplies entering at 16 um bump pads on a 50 um array whose columns stand
 over the two SRAM columns, alternating ``VDD`` and ``VSS``. Keep that
 array, or an equal one, over every engine. Sign-off puts the engine's power
-on the accumulate pass at 134.2 mW (run 14, an estimate, as the SRAM's
-power is not modelled), and its static drop at 0.73% on VDD and 0.68% on
+on the accumulate pass at 134.7 mW (run 24, an estimate, as the SRAM's
+power is not modelled), and its static drop at 0.70% on VDD and 0.76% on
 VSS at 1.25 times that power.
 
 Clock
@@ -81,7 +79,7 @@ Clock
 The insertion delay from the ``clk`` pin to every flop and SRAM, inside the
 tiles too, is at most 595 ps at the slow corner, so that every engine can
 balance to one root. ``cfg_clk`` and ``tck`` are asynchronous to ``clk``
-and to each other, and have no insertion limit. Flat timing of run 14's
+and to each other, and have no insertion limit. Flat timing of run 24's
 layout, both levels with their parasitics, reads:
 
 .. list-table::
@@ -91,15 +89,15 @@ layout, both levels with their parasitics, reads:
      - ``clk`` pin to flops and SRAMs
      - Skew
    * - SS
-     - 415.8 to 505.5 ps
-     - 89.7 ps
+     - 439.6 to 523.9 ps
+     - 84.3 ps
    * - FF
-     - 263.8 to 329.0 ps
-     - 65.2 ps
+     - 268.9 to 342.4 ps
+     - 73.4 ps
 
 To balance the 24 engines, build the chip's tree to the 24 ``clk`` pins
 with equal arrival and take the midpoint of the engine's insertion range
-(about 460 ps at SS and 296 ps at FF) as the latency behind each pin. The
+(about 482 ps at SS and 306 ps at FF) as the latency behind each pin. The
 update and drain ports are timed against the mean arrival at the engine's
 registers (560 ps of input and 500 ps of output delay at 800 MHz), so the
 gather fabric's own clock must arrive with that mean.

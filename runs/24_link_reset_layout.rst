@@ -305,7 +305,8 @@ FF in the functional mode. Clock latency at SS is 473.0 ps on average and
 skew 85.1 ps; port skew of ``clk`` is 34.4 ps against 62.5 ps. Lines and
 branches are 99.6% covered and every mutant is caught (30 of 30, 20 of 20
 control). The figures went into ``runs/signoff.csv``. The command found no
-lock folder beside the build's clone, so it compared no lock in this run.
+lock folder beside the build's clone and compared none in this run; in
+the project's checkout, ``--only lock`` passes at both levels (2 of 2 items).
 
 .. image:: img/sae_engine_run24.png
    :width: 300
@@ -333,4 +334,30 @@ own-checks``, 15:41 to 16:15):
 
 The flat netlist's hold at FF (+1.7 ps) is 6.5 ps under the sign-off
 command's (+8.2 ps), which times the tile by its views; the ECO's hold
-margin covers that gap, as run 12 set it.
+margin is there for that gap.
+
+Hand-off
+--------
+
+``make handoff`` collected 52 files from the final databases (16:15 to
+16:24). ``make handoff-trial`` compares with ``build/signoff/<level>``,
+where make's own sign-off runs write, and failed 32 of its timing items
+there, since those runs had been stopped for the ``--record`` runs, whose
+reports are in ``build/signoff/sae_tile_record`` and
+``build/signoff/sae_engine_record``. Run as ``scripts/handoff_trial
+build/handoff --signoff`` on a folder that links those two, it passed
+every item: OpenSTA on the hand-off folder alone gives sign-off's worst
+setup and hold in every mode at SS and FF at both levels, every
+difference 0.00 ps at two decimals, and GDS and LEF agree on outline and
+pins at both levels.
+
+Stage times
+-----------
+
+The build's machine time, in parts: the tile 1.0 h to its signed-off
+database; the engine 4.1 h from its floorplan to the repaired, swapped
+database (main route 4,199 s, the ECO's route 3,666 s, the repair's route
+3,324 s); the mend stage 52 minutes with its stopped first attempt; the
+extraction, swaps and finish 10 minutes; the engine's sign-off
+46 minutes. That is about 6.9 hours, against 5 hours for one
+``make signoff``.

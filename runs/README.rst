@@ -306,3 +306,12 @@ are given once the stage that measures them has run.
      - 0 gcells
      - 0 router violations
      - 6,959.9 um2 die, 4,302.1 um2 of cells, 28,842 cells
+   * - `24 <24_link_reset_layout.rst>`_ commit ccfebea
+     - sae_engine
+     - same build on the thinner grid over the crossbar: main route 8 markers, the ECO's route 9, the repair's route 22, 11 after the trim (5 shorts in sign-off); the mend stage routed the 11 nets of those markers and 139 scan-enable branches with every other net held, to 0 markers; SIGNOFF PASS sae_engine, 28 passed, figures recorded
+     - +8.6
+     - 0
+     - +8.2 ps at FF
+     - 0 gcells
+     - 0 router violations
+     - 102,457 um2 die, 7,484.4 um2 of cells, 50,462 cells

@@ -10,11 +10,11 @@ scratchpad held in flops and drains the sums. It is built in ASAP7 at
 spine (`sae_engine`) with the 16 banks, the crossbar, the pass sequencer, a
 register port, MBIST and an IEEE 1149.1 TAP.
 
-![sae_engine routed](runs/img/sae_engine_run14.png)
+![sae_engine routed](runs/img/sae_engine_run24.png)
 
-The routed engine of run 14: tiles in two columns, the SRAM banks beside
+The routed engine of run 24: tiles in two columns, the SRAM banks beside
 their lanes' tiles, and the crossbar's wiring in the spine between them. The routed tile
-is pictured in [run 24](runs/24_link_reset_layout.rst).
+is pictured in [run 24](runs/24_link_reset_layout.rst) too.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the scan chains in
@@ -35,22 +35,26 @@ bank read (commits 5805d1d and 028b20d,
 of the rest of the lane, so that no transfer completes at the edge that
 clears the lane (commit 48f1b8b, [run 24](runs/24_link_reset_layout.rst)).
 
-Both levels are being laid out again from this RTL by one
+Both levels were laid out again from this RTL by
 `make -k -j4 signoff SIGNOFF_FLAGS=--release` from an empty `build/` on a
-clean checkout (run 24). The tile of that build is signed off: `signoff run
-signoff/sae_tile.toml --record` gave `SIGNOFF PASS sae_tile` (26 checks
-passed) in every mode at the slow, typical and fast corners, with setup
-+7.5 ps at SS and hold +15.0 ps at FF. The engine is not signed off on the
-current RTL, since its layout has not ended. The engine's figures below
-come from run 14, the last engine layout that passed the sign-off command
-(`SIGNOFF PASS sae_engine`, 29 checks passed, on the RTL before commit
-5805d1d). That layout was built stage by stage across runs 09, 11 and 14,
-not by one `make signoff`.
+clean checkout (run 24), and both are signed off on that layout with
+`signoff run ... --record`: `SIGNOFF PASS sae_tile` (26 checks passed) and
+`SIGNOFF PASS sae_engine` (28 checks passed), in every mode at the slow,
+typical and fast corners. The build ran in parts on one folder. Make was
+started again once during the engine's clock-tree stage, on commit
+395e1f0, which added the tile's flavour swaps on its routed database, and
+the engine's last stage, the mend route of commit ccfebea, ran on a copy
+of the build's repaired database with the committed step before make took
+its result and ran the rest; the run record gives each start and the
+inputs that make was told to take as unchanged. Every step of this layout
+is in the flow: no script or metal patch of an earlier ECO stands outside
+it.
 
-The design as a whole is not signed off and no release has been made. Flat
-timing fails on the clock tree's slew, and one `make signoff` takes longer
-than five hours. Both stand in [signoff/pending](signoff/pending) with the
-attempts made on them.
+The figures below are run 24's. Two of the project's targets stay open:
+flat timing fails on the clock tree's slew, and one `make signoff` takes
+longer than five hours. Both stand in [signoff/pending](signoff/pending)
+with the attempts made on them. No release has been made: the sign-off
+runs of run 24 were made with `--record`, not with the release bars.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -58,33 +62,33 @@ attempts made on them.
 | Updates to one bucket back to back | never stall | `upd_ready` stays high from the first ready cycle of a pass until the count is taken, checked in every bench run, with one idle cycle after the first transfer of each pass in `one_key_gap` | bench, run 23 | met |
 | Bank read to adder input | at most 5 cycles | 5 cycles (7 before commit 5805d1d) | `make latency`, run 23 | met |
 | Link transfers in reset | none from the edge that clears the lanes until a new `START` | none; the last can complete at the second `clk` edge after `rst_n` is asserted, checked in every bench run and with `rst_n` at a random phase in each pass in `reset_links` | bench, run 24 | met |
-| Testbench on the RTL and netlists | every run passes | engine bench 17 of 17 on the current RTL; tile bench 11 of 11 and gate simulation 16 of 16 on the tile's final netlist (run 24); engine gate simulation 24 of 24 on run 14's netlists | `signoff run`, runs 24 and 14 | met |
+| Testbench on the RTL and netlists | every run passes | engine bench 17 of 17 on the current RTL; tile bench 11 of 11 and gate simulation 16 of 16, engine gate simulation 24 of 24, on the final netlists | `signoff run`, run 24 | met |
 | Coverage, lines and branches | 90% | tile 100% and 100%; engine 99.6% and 99.6% | run 24 | met |
 | Mutants caught | 26 of 30, 14 of 20 control | tile 30 of 30 and 20 of 20; engine 30 of 30 and 20 of 20 | run 24 | met |
 | Tile instances | estimate 26,000 | 25,819 synthesized, 28,842 cells in the final netlist | [run 01](runs/01_trial_synthesis.rst), run 24 | E set to 40 |
-| Top instances | estimate 18,000, size check 54,000 | 39,820 synthesized | engine synthesis | over the estimate |
+| Top instances | estimate 18,000, size check 54,000 | 39,796 synthesized, 50,462 cells in the final netlist | run 24 | over the estimate |
 | Tile shape and utilization | 1.6:1, 58% | 1.593:1, 57.4% placed, 65.9% after the tree and hold cells; outline 66.096 x 105.300 um, 6,959.9 um2 against 7,100 | [run 03](runs/03_placement.rst), run 24 | met |
-| Engine outline, top channels | 106,500 um2, channels at most 10 um | 225.072 x 455.220 um (102,457 um2), channels at most 9.0 um | floorplan check on the release build's placement (commit 2c7aea7) | met |
-| SLVT share | at most 35% a level | tile 3.3% (947 of 28,842 cells); engine 8.8% (4,426 of 50,027) after the ECO and its repair | `scripts/slvt_share.py`, runs 24 and 14 | met |
-| Scan chains | 32, within 2% | 1,525 to 1,526 flops, 34 lockup latches; all 32 chains shift on the final netlists | `scripts/chain_lengths.py`, `scripts/shift_sim`, run 14 | met |
+| Engine outline, top channels | 106,500 um2, channels at most 10 um | 225.072 x 455.220 um (102,457 um2), channels at most 9.0 um | floorplan check, run 24 | met |
+| SLVT share | at most 35% a level | tile 3.3% (947 of 28,842 cells); engine 8.5% (4,272 of 50,462) | `scripts/slvt_share.py`, run 24 | met |
+| Scan chains | 32, within 2% | 1,512 to 1,513 flops, 34 lockup latches; all 32 chains shift on the final netlists | `scripts/chain_lengths.py`, `scripts/shift_sim`, run 24 | met |
 | Tile setup and hold, every mode, SS, TT and FF | no negative slack | +7.5 ps setup at SS, +15.0 ps hold at FF, after 93 cells to SL and 268 to R on the routed tile | [run 24](runs/24_link_reset_layout.rst) | met |
 | Tile clock tree | inside the engine's 595 ps and 100 ps | 206.4 ps insertion and 21.3 ps skew at SS; sign-off's worst clock-pin slew 31.0 ps | run 24 | met |
 | Tile power and static IR drop | 0.5% share | 4.52 mW on the accumulate pass, 0.11% | run 24 | met |
 | Tile DRC, LVS, routing | clean | 0 markers, LVS passed, 0 router violations | run 24 | met |
-| Engine clock insertion and skew, SS | 595 ps, 100 ps over every flop and SRAM | flat: 415.8 to 505.5 ps, 89.7 ps of skew over 48,803 flops and SRAMs; sign-off's clocks check (latency, skew, port skew, clock-pin slew) passes, 38 of 38 | `scripts/flat_timing`, `signoff run`, run 14 | met |
-| Engine setup, every mode and corner | no negative slack | +16.6 ps at SS, in sign-off and in flat timing | run 14 | met |
-| Engine hold, every mode and corner | no negative slack | sign-off: +7.7 ps at FF, every mode passes; flat timing: +5.5 ps at FF (-4.9 ps in run 13, on the update inputs into u_tile_4) | run 14 | met |
-| Engine clock-tree slew | 60 ps | sign-off's clock-pin slew items pass (42.0 ps at TT); flat timing reads 127.0 ps at SS at a leaf buffer's input, 100 um from its driver, with 192 of the engine's 9,523 tree pins over in run 13 on the same tree (run 09's); the tile's own tree reads 75.4 ps at SS at a leaf buffer's input, all on its clock gates' branch, which eight gates a leaf buffer take from 57.4 to 36.4 ps at global route (run 21, not routed); a split of the long engine nets, routed, left 98 markers (run 15); on nets over 55 ps the route was clean but a split buffer's input reads 77.7 ps (run 16); ten changes inside the clock-tree stage, judged at global route, leave the worst tree pin at 96.1 ps at best (133.3 ps before), with skew 85.1 ps (run 22, not routed) | runs 13 to 16, 21 and 22 | open |
-| Engine signal slew | 320 ps | no pin over in any mode or corner | run 14 | met |
-| Engine routing, DRC, LVS | clean | 0 router markers after 1 of the grid's via stacks was removed, LVS passes, DRC passes on the 212 windows that sign-off samples | run 14 | met |
-| Static IR drop, engine | 1.9% share | VDD 4.63 mV (0.73%) and VSS 4.30 mV (0.68%), on 134.2 mW for the accumulate pass (an estimate, the SRAM's power is not modelled) | run 14 | met |
-| Engine sign-off in every mode | `SIGNOFF PASS` | `SIGNOFF PASS` with 29 passed, on a layout built stage by stage (runs 09, 11 and 14) | run 14 | met on that layout; not from one `make signoff` |
-| Engine gate simulation | every run passes | 24 of 24 on the final netlists | run 14 | met |
-| MBIST through the TAP, final netlists | every bank passing, each fault class found | 16 banks pass; 14 fault classes each reported at the bank and address the algorithm must find; 150,033 clk cycles, 187.5 us at 800 MHz | `scripts/mbist_sim`, run 14 | met |
-| Four-state check, final netlists | no control output unknown after reset | passed (208 s) | `scripts/xcheck`, run 14 | met |
-| Flat timing across both levels | pass | setup, hold and skew pass in every mode; clock-tree slew misses as above | `scripts/flat_timing`, run 14 | open |
-| Hand-off set and its trial | builds from the final databases, agrees with sign-off | 54 files; OpenSTA on the hand-off folder alone gives sign-off's worst setup and hold in every mode at SS and FF at both levels (within 0.005 ps), GDS and LEF agree on outline and pins | `make handoff`, `make handoff-trial`, run 14 | met |
-| One `make signoff` from an empty `build/` | within 5 hours | not run in one go; stage times add up to about 9.2 hours on the first machine and an estimated 6.5 to 7 hours on this one, where the build reached the repair's route in 4.2 hours (run 19, fifth part); and the release build runs in parts (its first part: the tile in 1.4 hours, the engine to its main route's end in 2.4 more; the ECO's route took 6,988 s, and the repair's route stopped three times on pins without an access point before it was given a full start); an ECO in one route with a second round for its markers took 2.8 hours of routing against 3.6 hours, and left 9 pins over the slew limit (run 17); routability-driven placement cut the strip's overflow by a fifth at global route, not routed (run 18) | runs 06, 09, 11, 13, 14, 17 to 20 | open |
+| Engine clock insertion and skew, SS | 595 ps, 100 ps over every flop and SRAM | flat: 439.6 to 523.9 ps, 84.3 ps of skew over 48,371 sinks; sign-off's clocks check (latency, skew, port skew, clock-pin slew) passes, 38 of 38, with 473.0 ps mean latency and 85.1 ps skew | `scripts/flat_timing`, `signoff run`, run 24 | met |
+| Engine setup, every mode and corner | no negative slack | +8.6 ps at SS in sign-off, +7.5 ps in flat timing | run 24 | met |
+| Engine hold, every mode and corner | no negative slack | sign-off: +8.2 ps at FF (shift and capture), every mode passes; flat timing: +1.7 ps at FF (capture) | run 24 | met |
+| Engine clock-tree slew | 60 ps | sign-off's clock-pin slew items pass (51.5 ps at TT, run 24); flat timing reads 160.4 ps at SS in run 24 and read 127.0 ps at SS in run 14 at a leaf buffer's input, 100 um from its driver, with 192 of the engine's 9,523 tree pins over in run 13 on the same tree (run 09's); the tile's own tree reads 75.4 ps at SS at a leaf buffer's input, all on its clock gates' branch, which eight gates a leaf buffer take from 57.4 to 36.4 ps at global route (run 21, not routed); a split of the long engine nets, routed, left 98 markers (run 15); on nets over 55 ps the route was clean but a split buffer's input reads 77.7 ps (run 16); ten changes inside the clock-tree stage, judged at global route, leave the worst tree pin at 96.1 ps at best (133.3 ps before), with skew 85.1 ps (run 22, not routed) | runs 13 to 16, 21, 22 and 24 | open |
+| Engine signal slew | 320 ps | no pin over in any mode or corner, worst 307 ps at SS | run 24 | met |
+| Engine routing, DRC, LVS | clean | 0 router violations after the mend stage (11 left by the repair's route and the trim), LVS passes, DRC passes on the 212 windows that sign-off samples | run 24 | met |
+| Static IR drop, engine | 1.9% share | VDD 4.38 mV (0.70%) and VSS 4.78 mV (0.76%), on 134.7 mW for the accumulate pass (an estimate, the SRAM's power is not modelled) | run 24 | met |
+| Engine sign-off in every mode | `SIGNOFF PASS` | `SIGNOFF PASS` with 28 passed, on the layout of one build from an empty `build/`, run in parts | run 24 | met |
+| Engine gate simulation | every run passes | 24 of 24 on the final netlists | run 24 | met |
+| MBIST through the TAP, final netlists | every bank passing, each fault class found | 16 banks pass; 14 fault classes each reported at the bank and address the algorithm must find; 150,033 clk cycles, 187.5 us at 800 MHz | `scripts/mbist_sim`, run 24 | met |
+| Four-state check, final netlists | no control output unknown after reset | passed (147 s) | `scripts/xcheck`, run 24 | met |
+| Flat timing across both levels | pass | setup, hold and skew pass in every mode; clock-tree slew misses as above | `scripts/flat_timing`, run 24 | open |
+| Hand-off set and its trial | builds from the final databases, agrees with sign-off | 52 files; OpenSTA on the hand-off folder alone gives sign-off's worst setup and hold in every mode at SS and FF at both levels (every difference 0.00 ps at two decimals), GDS and LEF agree on outline and pins | `make handoff`, `scripts/handoff_trial --signoff` on the `--record` sign-off folders, run 24 | met |
+| One `make signoff` from an empty `build/` | within 5 hours | not run in one go; stage times add up to about 9.2 hours on the first machine and an estimated 6.5 to 7 hours on this one, where the build reached the repair's route in 4.2 hours (run 19, fifth part); and the release build runs in parts (its first part: the tile in 1.4 hours, the engine to its main route's end in 2.4 more; the ECO's route took 6,988 s, and the repair's route stopped three times on pins without an access point before it was given a full start); an ECO in one route with a second round for its markers took 2.8 hours of routing against 3.6 hours, and left 9 pins over the slew limit (run 17); routability-driven placement cut the strip's overflow by a fifth at global route, not routed (run 18); run 24's build came to about 6.9 hours of machine time in parts, with the mend stage's route of 2,491 s after the repair's route | runs 06, 09, 11, 13, 14, 17 to 20 and 24 | open |
 
 Open items stand in [signoff/pending](signoff/pending), each with its
 figure and cause. The SRAM's timing view is typical-only (derated by 10%
