@@ -6,9 +6,10 @@ reset register like the rest of the lane, so a transfer on either link
 could complete at the edge that clears the lane, and be lost (R21 in the
 design review). Both flops are now cleared from the tile's ``rst_n`` input,
 one edge earlier (commit 48f1b8b). This record covers the test, the new
-layout of the tile and of the engine, and three flow changes made on the
+layout of the tile and of the engine, and four flow changes made on the
 way: a flavour-swap stage on the routed tile, a thinner M2-to-M5 grid over
-the crossbar, and a lower slew target for the engine's repair step.
+the crossbar, a lower slew target for the engine's repair step, and a mend
+stage that routes on from the markers that the repair's route leaves.
 
 The test
 --------
@@ -272,7 +273,12 @@ laid 150 nets:
 The route took 2,491 s with a peak of 33.2 GB at twelve threads and left
 no net without wires. This was run on a copy of the build's repaired
 database with the committed step, and its database and logs were put into
-the build, from which make ran the extraction, the swaps and the finish.
+the build, from which make ran the extraction, the swaps and the finish
+(``make build/sae_engine/6_final.gds`` on commit ccfebea). That start
+marked as unchanged, beside the three inputs above, ``flow/finish.tcl``
+(whose change, the engine's input database, the tile's finish does not
+read), and ``flow/mend.tcl`` and ``flow/pin_access.tcl``, the same files
+that the copy ran.
 
 The swaps on the mended wires found setup at +8.6 ps at SS and hold
 +2.3 ps at FF, moved 11 cells to R for margin and none to SL, and left no
