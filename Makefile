@@ -259,10 +259,10 @@ $(ENGINE)/6_repair.odb: $(ENGINE)/6_repair_trimmed.spef flow/eco.tcl $(BACKEND) 
 # falling; the wires of the signal nets in the markers that the trim leaves
 # come off and the router goes on from there, holding every other net
 # (flow/mend.tcl), then extraction and the swaps again on the new wires.
-# (flow/mend.tcl). It starts from a copy, from which flow/pin_access.tcl
+# It starts from a copy, from which flow/pin_access.tcl
 # takes the nets of pins that the router finds without an access point
 # (DRT-1231), as in the repair's route, three times at most.
-$(ENGINE)/6_mend_routed.odb: $(ENGINE)/6_repair.odb flow/mend.tcl flow/pin_access.tcl
+$(ENGINE)/6_mend_routed.odb: $(ENGINE)/6_repair.odb flow/mend.tcl flow/pin_access.tcl $(BACKEND)
 	rm -f $@
 	cp $(ENGINE)/6_repair.odb $(ENGINE)/6_mend_start.odb
 	for attempt in 1 2 3 4; do \

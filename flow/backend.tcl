@@ -151,6 +151,30 @@ proc set_wires {} {
   set_routing_layers -signal $min_layer-$max_layer($level) -clock $clock_layers($level)
 }
 
+# Router markers as lists: type, nets, layer and box in um. The sources
+# are split at spaces, not read as a Tcl list, since a list read would drop
+# the backslashes of escaped names (u_xbar.selected\[580\]) and the
+# database would not find the net.
+proc router_markers {report} {
+  set markers {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {violation type: (.*)$} $line -> type]} {
+      set nets {}
+    } elseif {[regexp {srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          lappend nets $name
+        }
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+      lappend markers [list $type [lsort $nets] $layer [list $x1 $y1 $x2 $y2]]
+    }
+  }
+  close $file
+  return $markers
+}
+
 # Gcells with overflow in a congestion report; the router writes none when
 # there is no overflow
 proc congestion_count {report} {

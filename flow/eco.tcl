@@ -591,7 +591,10 @@ proc rip_nets {names} {
   set ripped 0
   foreach name $names {
     set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    if {$net eq "NULL"} {
+      error "no net $name in the database"
+    }
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr ripped
     }
@@ -613,17 +616,11 @@ proc unrouted_nets {} {
 # nets in a router marker report
 proc marker_nets {report} {
   set names {}
-  set file [open $report]
-  foreach line [split [read $file] \n] {
-    if {[regexp {srcs:(.*)$} $line -> sources]} {
-      foreach source $sources {
-        if {[regexp {^net:(.+)$} $source -> name]} {
-          dict set names $name 1
-        }
-      }
+  foreach marker [router_markers $report] {
+    foreach name [lindex $marker 1] {
+      dict set names $name 1
     }
   }
-  close $file
   return [dict keys $names]
 }
 
@@ -873,23 +870,6 @@ if {$step eq "repair_route"} {
     error "$left nets without wires after the repair's route"
   }
   exit
-}
-
-# Router markers as lists: type, nets, layer and box in um
-proc router_markers {report} {
-  set markers {}
-  set file [open $report]
-  foreach line [split [read $file] \n] {
-    if {[regexp {violation type: (.*)$} $line -> type]} {
-      set nets {}
-    } elseif {[regexp {srcs:(.*)$} $line -> sources]} {
-      set nets [lmap source $sources {expr {[regexp {^net:(.+)$} $source -> name] ? $name : [continue]}}]
-    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
-      lappend markers [list $type [lsort $nets] $layer [list $x1 $y1 $x2 $y2]]
-    }
-  }
-  close $file
-  return $markers
 }
 
 # Take out the grid's via stacks that a signal wire runs into. A stack from

@@ -24,23 +24,6 @@ source flow/backend.tcl
 
 set step $::env(STEP)
 
-# Router markers as lists: type, nets, layer and box in um
-proc mend_markers {report} {
-  set markers {}
-  set file [open $report]
-  foreach line [split [read $file] \n] {
-    if {[regexp {violation type: (.*)$} $line -> type]} {
-      set nets {}
-    } elseif {[regexp {srcs:(.*)$} $line -> sources]} {
-      set nets [lmap source $sources {expr {[regexp {^net:(.+)$} $source -> name] ? $name : [continue]}}]
-    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
-      lappend markers [list $type [lsort $nets] $layer [list $x1 $y1 $x2 $y2]]
-    }
-  }
-  close $file
-  return [lsort -unique $markers]
-}
-
 # the router's marker count after its last round, from the session's log
 proc last_marker_count {log} {
   set count ""
@@ -82,7 +65,7 @@ proc unrouted_nets_mend {} {
 if {$step eq "route"} {
   read_db $out_dir/6_mend_start.odb
   set start [clock seconds]
-  set markers [mend_markers $reports/6_repair_trim_drc.rpt]
+  set markers [lsort -unique [router_markers $reports/6_repair_trim_drc.rpt]]
   set block [ord::get_db_block]
   set names {}
   foreach marker $markers {
