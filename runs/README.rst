@@ -315,3 +315,21 @@ are given once the stage that measures them has run.
      - 0 gcells
      - 0 router violations
      - 102,457 um2 die, 7,484.4 um2 of cells, 50,462 cells
+   * - `25 <25_clean_checkout_build.rst>`_ commit 92168e1
+     - sae_tile
+     - build from a clean checkout: the same figures and picture as run 24; SIGNOFF PASS sae_tile, 27 passed
+     - +7.5
+     - 0
+     - +15.0 ps at FF
+     - 0 gcells
+     - 0 router violations
+     - 6,959.9 um2 die, 4,302.1 um2 of cells
+   * - `25 <25_clean_checkout_build.rst>`_ commit 92168e1
+     - sae_engine
+     - same build, main route 21 markers, the ECO's route 45, the repair step took off the wires of 31 of the 33 marked nets, stopped with the session in the repair's route; probes of the router markers' escaped net names on its database
+     - -103.3 at global route
+     - -12,162.8 at global route
+     - -17.3 ps at FF at global route
+     - 0 gcells
+     - 21 after the main route
+     - 102,457 um2 die
