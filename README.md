@@ -88,7 +88,7 @@ runs of run 24 were made with `--record`, not with the release bars.
 | Four-state check, final netlists | no control output unknown after reset | passed (147 s) | `scripts/xcheck`, run 24 | met |
 | Flat timing across both levels | pass | setup, hold and skew pass in every mode; clock-tree slew misses as above | `scripts/flat_timing`, run 24 | open |
 | Hand-off set and its trial | builds from the final databases, agrees with sign-off | 52 files; OpenSTA on the hand-off folder alone gives sign-off's worst setup and hold in every mode at SS and FF at both levels (every difference 0.00 ps at two decimals), GDS and LEF agree on outline and pins | `make handoff`, `scripts/handoff_trial --signoff` on the `--record` sign-off folders, run 24 | met |
-| One `make signoff` from an empty `build/` | within 5 hours | not run in one go; stage times add up to about 9.2 hours on the first machine and an estimated 6.5 to 7 hours on run 19's machine, where the build reached the repair's route in 4.2 hours (run 19, fifth part); and the release build runs in parts (its first part: the tile in 1.4 hours, the engine to its main route's end in 2.4 more; the ECO's route took 6,988 s, and the repair's route stopped three times on pins without an access point before it was given a full start); an ECO in one route with a second round for its markers took 2.8 hours of routing against 3.6 hours, and left 9 pins over the slew limit (run 17); routability-driven placement cut the strip's overflow by a fifth at global route, not routed (run 18); run 24's build came to about 6.9 hours of machine time in parts, with the mend stage's route of 2,491 s after the repair's route; the build of run 25 from a clean checkout ran its routes at about half run 24's speed (tile route 3,310 s, engine main route 9,345 s) the ECO's route 8,390 s, and stopped with the session in the repair's route | runs 06, 09, 11, 13, 14, 17 to 20, 24 and 25 | open |
+| One `make signoff` from an empty `build/` | within 5 hours | not run in one go; stage times add up to about 9.2 hours on the first machine and an estimated 6.5 to 7 hours on run 19's machine, where the build reached the repair's route in 4.2 hours (run 19, fifth part); and the release build runs in parts (its first part: the tile in 1.4 hours, the engine to its main route's end in 2.4 more; the ECO's route took 6,988 s, and the repair's route stopped three times on pins without an access point before it was given a full start); an ECO in one route with a second round for its markers took 2.8 hours of routing against 3.6 hours, and left 9 pins over the slew limit (run 17); routability-driven placement cut the strip's overflow by a fifth at global route, not routed (run 18); run 24's build came to about 6.9 hours of machine time in parts, with the mend stage's route of 2,491 s after the repair's route; the build of run 25 from a clean checkout ran its routes at about half run 24's speed (tile route 3,310 s, engine main route 9,345 s, the ECO's route 8,390 s) and stopped with the session in the repair's route | runs 06, 09, 11, 13, 14, 17 to 20, 24 and 25 | open |
 
 Open items stand in [signoff/pending](signoff/pending), each with its
 figure and cause. The SRAM's timing view is typical-only (derated by 10%
