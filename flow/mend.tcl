@@ -15,9 +15,9 @@
 # flow/pin_access.tcl may have taken nets after a stop (DRT-1231), and the
 # trim's check of the markers' areas.
 # Output: 6_mend_routed.odb and reports/6_mend_route.rpt. The router's
-# marker count after its last round is the step's figure; the markers are
-# checked again in a session of their own (STEP=check), since the checker
-# keeps the first copy of the layout that it reads.
+# marker count after its last round is the step's figure. Where the trim
+# leaves no marker on a signal net, no route runs and the output is the
+# input as it stands.
 
 source flow/common.tcl
 source flow/backend.tcl
@@ -81,7 +81,21 @@ if {$step eq "route"} {
   }
   set names [lsort [dict keys $names]]
   if {![llength $names]} {
-    error "mend: no signal net in the trim's markers ($reports/6_repair_trim_drc.rpt)"
+    # nothing for the router to mend: the layout goes on as it stands, and
+    # the finish's and sign-off's checks judge any supply-net marker left
+    write_db $out_dir/6_mend_routed.odb
+    set left [unrouted_nets_mend]
+    write_report 6_mend_route.rpt [list \
+      [format "%-22s %d" trim_markers [llength $markers]] \
+      [format "%-22s %d" nets_unwired 0] \
+      [format "%-22s %d" rounds 0] \
+      [format "%-22s %d" nets_without_wires $left] \
+      [format "%-22s %d s" run_time [expr {[clock seconds] - $start}]]]
+    puts "mend: no signal net in the trim's markers, no route run"
+    if {$left} {
+      error "mend: $left nets without wires"
+    }
+    exit
   }
   foreach name $names {
     set net [$block findNet $name]
