@@ -12,9 +12,11 @@ Hand-off views
 ``make handoff`` collects the views of both levels into
 ``build/handoff/``, with a ``MANIFEST.sha256`` of every file. The figures
 below are of run 24, whose tile and engine the sign-off command passes
-(``SIGNOFF PASS`` at both levels). Flat timing's clock-slew miss on that
-layout is open, and no release has been made; the README lists what is
-open.
+(``SIGNOFF PASS`` at both levels). That layout was built on commits
+48f1b8b, 395e1f0 and ccfebea; the engine that the committed flow builds
+has not been signed off, so ``make handoff`` at the head does not give run
+24's engine. Flat timing's clock-slew miss on run 24's layout is open, and
+no release has been made; the README lists what is open.
 
 .. list-table::
    :header-rows: 1

@@ -333,3 +333,21 @@ are given once the stage that measures them has run.
      - 0 gcells
      - 21 after the main route
      - 102,457 um2 die
+   * - `26 <26_clean_checkout_mend_pass.rst>`_ commit 44335d2
+     - sae_tile
+     - build from a clean checkout: the same figures and picture as run 24; SIGNOFF PASS sae_tile, 27 passed
+     - +7.5
+     - 0
+     - +15.0 ps at FF
+     - 0 gcells
+     - 0 router violations
+     - 6,959.9 um2 die, 4,302.1 um2 of cells
+   * - `26 <26_clean_checkout_mend_pass.rst>`_ commit 44335d2
+     - sae_engine
+     - same build, clock tree as run 25's, stopped with the session in the main route's round 6 (24 markers after round 5); probes of the mend stage's pass-through on the tile's database
+     - +3.7 at the clock tree
+     - 0 at the clock tree
+     - +12.3 ps at FF at the clock tree
+     - not read
+     - 24 after the main route's round 5
+     - 102,457 um2 die

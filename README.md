@@ -35,26 +35,36 @@ bank read (commits 5805d1d and 028b20d,
 of the rest of the lane, so that no transfer completes at the edge that
 clears the lane (commit 48f1b8b, [run 24](runs/24_link_reset_layout.rst)).
 
-Both levels were laid out again from this RTL by
-`make -k -j4 signoff SIGNOFF_FLAGS=--release` from an empty `build/` on a
-clean checkout (run 24), and both are signed off on that layout with
-`signoff run ... --record`: `SIGNOFF PASS sae_tile` (26 checks passed) and
-`SIGNOFF PASS sae_engine` (28 checks passed), in every mode at the slow,
-typical and fast corners. The build ran in parts on one folder. Make was
-started again once during the engine's clock-tree stage, on commit
-395e1f0, which added the tile's flavour swaps on its routed database, and
-the engine's last stage, the mend route of commit ccfebea, ran on a copy
-of the build's repaired database with the committed step before make took
-its result and ran the rest; the run record gives each start and the
-inputs that make was told to take as unchanged. Every step of this layout
-is in the flow: no script or metal patch of an earlier ECO stands outside
-it.
+The engine is not signed off on the committed flow. The last layout that
+finished and signed off is run 24's: both levels were laid out from this
+RTL by `make -k -j4 signoff SIGNOFF_FLAGS=--release` from an empty `build/`
+on a clean checkout of commit 48f1b8b, and make went on in the same folder
+on commit 395e1f0, which added the tile's flavour swaps on its routed
+database, and on commit ccfebea, whose mend route ran on a copy of the
+build's repaired database before make took its result; the run record
+gives each start and the inputs that make was told to take as unchanged.
+Both levels are signed off on that layout with `signoff run ... --record`:
+`SIGNOFF PASS sae_tile` (26 checks passed) and `SIGNOFF PASS sae_engine`
+(28 checks passed), in every mode at the slow, typical and fast corners.
+Make at the head has not rebuilt that layout. Since run 24 the flow reads
+the router's marker reports with the escaped names of split bus bits kept,
+so the repair step takes off the wires of such nets, which run 24's repair
+step left on (commit 92168e1), and the mend stage passes the layout on
+when the trim leaves no marker on a signal net (commit 44335d2). Two
+builds from a clean checkout of those commits have not finished: run 25
+(commit 92168e1) stopped in the repair's route, and run 26 (commit 44335d2) was stopped by the end of its session in the engine's main route. The tile
+signed off in both with run 24's figures (`SIGNOFF PASS sae_tile`, 27
+checks passed); the engine of run 25 had parted from run 24 before the
+repair step (clock-tree insertion 494.3 against 493.3 ps at SS, 21 markers
+after the main route against 8).
 
-The figures below are run 24's. Two of the project's targets stay open:
-flat timing fails on the clock tree's slew, and one `make signoff` takes
-longer than five hours. Both stand in [signoff/pending](signoff/pending)
-with the attempts made on them. No release has been made: the sign-off
-runs of run 24 were made with `--record`, not with the release bars.
+The figures below, and those in `runs/signoff.csv` against which a release
+is judged, are run 24's. Three of the project's targets stay open: the
+engine's sign-off on a layout of the committed flow, flat timing, which
+fails on the clock tree's slew, and one `make signoff`, which takes longer
+than five hours. All three stand in [signoff/pending](signoff/pending) with
+the attempts made on them. No release has been made: the sign-off runs of
+run 24 were made with `--record`, not with the release bars.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -82,13 +92,13 @@ runs of run 24 were made with `--record`, not with the release bars.
 | Engine signal slew | 320 ps | no pin over in any mode or corner, worst 307 ps at SS | run 24 | met |
 | Engine routing, DRC, LVS | clean | 0 router violations after the mend stage (11 left by the repair's route and the trim), LVS passes, DRC passes on the 212 windows that sign-off samples | run 24 | met |
 | Static IR drop, engine | 1.9% share | VDD 4.38 mV (0.70%) and VSS 4.78 mV (0.76%), on 134.7 mW for the accumulate pass (an estimate, the SRAM's power is not modelled) | run 24 | met |
-| Engine sign-off in every mode | `SIGNOFF PASS` | `SIGNOFF PASS` with 28 passed, on the layout of one build from an empty `build/`, run in parts | run 24 | met |
+| Engine sign-off in every mode | `SIGNOFF PASS` | `SIGNOFF PASS` with 28 passed on run 24's layout, built in parts on commits 48f1b8b, 395e1f0 and ccfebea; none on a layout of the committed flow, whose builds stopped in the repair's route (run 25) and the engine's main route (run 26) | runs 24 to 26 | open |
 | Engine gate simulation | every run passes | 24 of 24 on the final netlists | run 24 | met |
 | MBIST through the TAP, final netlists | every bank passing, each fault class found | 16 banks pass; 14 fault classes each reported at the bank and address the algorithm must find; 150,033 clk cycles, 187.5 us at 800 MHz | `scripts/mbist_sim`, run 24 | met |
 | Four-state check, final netlists | no control output unknown after reset | passed (147 s) | `scripts/xcheck`, run 24 | met |
 | Flat timing across both levels | pass | setup, hold and skew pass in every mode; clock-tree slew misses as above | `scripts/flat_timing`, run 24 | open |
 | Hand-off set and its trial | builds from the final databases, agrees with sign-off | 52 files; OpenSTA on the hand-off folder alone gives sign-off's worst setup and hold in every mode at SS and FF at both levels (every difference 0.00 ps at two decimals), GDS and LEF agree on outline and pins | `make handoff`, `scripts/handoff_trial --signoff` on the `--record` sign-off folders, run 24 | met |
-| One `make signoff` from an empty `build/` | within 5 hours | not run in one go; stage times add up to about 9.2 hours on the first machine and an estimated 6.5 to 7 hours on run 19's machine, where the build reached the repair's route in 4.2 hours (run 19, fifth part); and the release build runs in parts (its first part: the tile in 1.4 hours, the engine to its main route's end in 2.4 more; the ECO's route took 6,988 s, and the repair's route stopped three times on pins without an access point before it was given a full start); an ECO in one route with a second round for its markers took 2.8 hours of routing against 3.6 hours, and left 9 pins over the slew limit (run 17); routability-driven placement cut the strip's overflow by a fifth at global route, not routed (run 18); run 24's build came to about 6.9 hours of machine time in parts, with the mend stage's route of 2,491 s after the repair's route; the build of run 25 from a clean checkout ran its routes at about half run 24's speed (tile route 3,310 s, engine main route 9,345 s, the ECO's route 8,390 s) and stopped with the session in the repair's route | runs 06, 09, 11, 13, 14, 17 to 20, 24 and 25 | open |
+| One `make signoff` from an empty `build/` | within 5 hours | not run in one go; stage times add up to about 9.2 hours on the first machine and an estimated 6.5 to 7 hours on run 19's machine, where the build reached the repair's route in 4.2 hours (run 19, fifth part); and the release build runs in parts (its first part: the tile in 1.4 hours, the engine to its main route's end in 2.4 more; the ECO's route took 6,988 s, and the repair's route stopped three times on pins without an access point before it was given a full start); an ECO in one route with a second round for its markers took 2.8 hours of routing against 3.6 hours, and left 9 pins over the slew limit (run 17); routability-driven placement cut the strip's overflow by a fifth at global route, not routed (run 18); run 24's build came to about 6.9 hours of machine time in parts, with the mend stage's route of 2,491 s after the repair's route; the build of run 25 from a clean checkout ran its routes at about half run 24's speed (tile route 3,310 s, engine main route 9,345 s, the ECO's route 8,390 s) and stopped with the session in the repair's route; run 26's build from a clean checkout ran at the same speed (tile route 3,430 s) and was stopped with its session in the engine's main route, 3.4 hours after its start | runs 06, 09, 11, 13, 14, 17 to 20 and 24 to 26 | open |
 
 Open items stand in [signoff/pending](signoff/pending), each with its
 figure and cause. The SRAM's timing view is typical-only (derated by 10%
